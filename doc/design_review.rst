@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, and again later for a second set of cases. Each row gives a failing case that was worked through the plan, its severity, the change made to the plan, and the test or run that covers it. Bench runs are named by their plusargs (for example ``test=workload``), and own scripts by their make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A selected line is overwritten while it is read. At the detector's full rate a line arrives every 8.19 us and an output line lasts 8.90 us (food) or 12.8 us (baggage), so a line selected six or seven lines back is passed by the writer in mid-line, and nothing is flagged. Back-pressure stretches any line the same way.
+     - serious
+     - Lines W - 6 to W - 1 only, and OVERRUN when the writer reaches a word of a line in use before the reader has fetched it (see DR-17).
+     - ``test=backpressure`` (lines at full rate, lag at the edge of the range, and a held out_ready that must set OVERRUN), ``test=baggage``
+   * - DR-2
+     - The writer is slower than the detector. Two pops per word with a one-word buffer give 0.333 words per cycle in baggage against 0.391 needed, so the FIFO overflows within about 140 cycles.
+     - serious
+     - Two beats are packed into a word on the clk_det side, the FIFO holds 8 words of 65 bits, and the writer has a two-word buffer that can be refilled in the cycle a word leaves it.
+     - ``test=baggage`` at full rate with line A or B in the bank being written, steps 1.0, 1.33 and 1.99, no LOST
+   * - DR-3
+     - The window advances when the source position crosses a word boundary. With four taps and c mod 4 = 0 the tap c - 1 has already left the window, so one column in four is wrong.
+     - serious
+     - The window advances when the first tap, c - floor((TAPS - 1) / 2), enters the next word.
+     - ``test=sweep`` over every alignment and fraction, compared with the model
+   * - DR-4
+     - An unsigned u10.12 source position wraps at the line ends (step 1.03 reaches 1024.85, read as 0.85), so edge columns take pixels from the far end.
+     - serious
+     - Positions are s14.12, wide enough for any register values, taps are clamped to 0 to 1023 and the window stops at word 255.
+     - ``test=sweep`` (negative START, STEP 1.03 and 1.99, corr -0.5 at column 0 and +1.5 at column 1023)
+   * - DR-5
+     - With the FIFO read pointer on the free branch and the writer gated, the first word after a gap is popped before the writer's gate passes an edge and is lost.
+     - serious
+     - The FIFO read side shares the write gate with the writer and pops only in a gated cycle. Only the empty detection runs on the free branch.
+     - ``test=gating`` (a line after a long gap, first beat at every alignment to the gate enable)
+   * - DR-6
+     - Detector lines are not tied to ticks, so with the writer behind the datapath gates the gates stay open in line gaps and idle clock power is about 85% of full load.
+     - serious
+     - Six root gates (write and read per energy, map, divider), SRAM clocks on the free branch with A_MEN low when idle, and write-enable gates on host-written flops and FIFO storage.
+     - ``make idle-power`` on the final netlist, windows from ``test=workload``
+   * - DR-7
+     - The stream and AXI ports are timed to internal clocks that the chip never sees, so the host can't know the phase of clk_reg and the framer can't follow a clock switch.
+     - serious
+     - out_clk and axi_clk are forwarded, with generated clocks on their ports, and the port budgets count from them.
+     - signoff timing (sdc, slack) in food and baggage; the bench samples the ports on out_clk and axi_clk
+   * - DR-8
+     - Gate-enable flops on an early branch would be clk_core sinks about 1.4 ns ahead of the leaves, which breaks the skew limit and the hold of their paths to the leaves.
+     - moderate
+     - Enable flops are ordinary leaf flops, each enable is raised one cycle ahead, and the enable path has one period less the gate's lead.
+     - ``make clock-report`` (insertion and skew), signoff gating setup and hold
+   * - DR-9
+     - Sources at the chip's TopMetal2 crossings leave out the chip's own strap drop, while the levels share the limit.
+     - moderate
+     - None needed. The block is the only level and holds the whole 3% from its supply pins, and the integration notes give the strap pitch and leave the chip's own drop to the chip.
+     - signoff ir with sources at the stated crossings
+   * - DR-10
+     - An AND-OR or mux2 clock switch loses about 30 ps of low phase per switch at the slow corner, so two switches give 4.29 ns against the 4.3 ns limit.
+     - moderate
+     - NAND-NAND switches from kit cells.
+     - ``make mux-phases`` (netlist simulation with the layout's delays, slow and fast, both directions)
+   * - DR-11
+     - SRAM input hold is 1.01 to 1.38 ns at the slow corner, so every one of about 750 SRAM inputs needs about 0.8 ns of delay.
+     - moderate
+     - One delay cell per SRAM input is budgeted in the channels, the SRAM clock pins have a slew limit, and useful skew stays inside the skew limit.
+     - signoff hold at the slow and fast corners in every mode, with the count of delay cells recorded
+   * - DR-12
+     - rst_n clears a clock switch enable asynchronously, so a reset 0.2 ns after a ref_food rising edge leaves a 0.2 ns clk_core pulse.
+     - serious
+     - Only the first synchronizer stages take rst_n, each output enable clears on its own clock's falling edge, and the test switch ignores rst_n while test_mode is high.
+     - ``test=clocks`` (rst_n at random phases, out_clk phases measured), ``make mux-phases``
+   * - DR-13
+     - tck is static in the field. A tck-side enable that powers up at 1 never clears, because it waits for a tck falling edge, and the glitch-free switch then keeps clk_core off through every reset.
+     - serious
+     - While test_mode is low, rst_n clears both stages of the tck side asynchronously. With tck static this can't shorten a clk_core phase.
+     - ``test=resets`` (power-up with tck static, then rst_n), gate-level bench runs from random and all-ones starts
+   * - DR-14
+     - A belt position advanced by a fixed step per tick drifts against the detector's own line rate. A 0.1% belt slowdown moves the selection three lines in about 2,460 ticks and out of the buffer, after which every line is wrong.
+     - serious
+     - Each stored line carries the belt position at its arrival, and the pair and weight are found by comparing the output line's belt position with those, so nothing accumulates.
+     - ``test=gating`` (belt speed changed by 10% during the run, selection stays legal and exact)
+   * - DR-15
+     - A detector reset alone discards partial lines on both sides. With the pairing kept in line counts, the two energies can end one belt line apart for good, with no error flagged.
+     - serious
+     - The pairing is carried by the stored belt positions and DELAY_HI and DELAY_LO, not by line numbers, so a lost line on either side doesn't move it.
+     - ``test=gating`` (a detector reset between lines, pairs exact afterwards)
+   * - DR-16
+     - rst_det_n clears clk_core flops of the FIFO and writer asynchronously, so a reset near a clk_core edge can corrupt a writer request inside the SRAM's hold window and damage a complete line.
+     - serious
+     - rst_det_n reaches clk_core only through a synchronizer, and a four-phase flush handshake clears the read side and then the write side, each on its own clock. The minimum reset lengths follow from that sequence.
+     - ``test=resets`` (rst_det_n in mid-traffic and at every cycle offset of a transfer), signoff crossings
+   * - DR-17
+     - With legal lines W - 5 to W - 1, rows four lines apart can't both be inside the range at any belt position, and at 3.5 lines half of the output lines are illegal.
+     - serious
+     - Legal lines W - 6 to W - 1, overrun detected per word, and a limit of three lines between the rows, which leaves one line for jitter.
+     - ``test=gating`` (rows three lines apart at the edge of the range)
+   * - DR-18
+     - An encoder tick during an active output line (back-pressure stretches a line past the next tick) has no defined result, so the framer and the model can't agree.
+     - moderate
+     - Every tick advances the belt position. One tick is queued with its own selection, and a further one sets MISSED_LINE and produces no line.
+     - ``test=flags``, ``test=gating``
