@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before design work started, and a
      - A selected line is overwritten while it is read. At the detector's full rate a line arrives every 8.19 us and an output line lasts 8.90 us (food) or 12.8 us (baggage), so a line selected six or seven lines back is passed by the writer in mid-line, and nothing is flagged. Back-pressure stretches any line the same way.
      - serious
      - Lines W - 6 to W - 1 only, and OVERRUN when the writer reaches a word of a line in use before the reader has fetched it (see DR-17).
-     - ``test=backpressure`` (lines at full rate, lag at the edge of the range, and a held out_ready that must set OVERRUN), ``test=baggage``
+     - ``test=back_pressure`` (lines at full rate, lag at the edge of the range, and a held out_ready that must set OVERRUN), ``test=baggage``
    * - DR-2
      - The writer is slower than the detector. Two pops per word with a one-word buffer give 0.333 words per cycle in baggage against 0.391 needed, so the FIFO overflows within about 140 cycles.
      - serious
@@ -26,17 +26,17 @@ The plan was reviewed against the requirements before design work started, and a
      - The window advances when the source position crosses a word boundary. With four taps and c mod 4 = 0 the tap c - 1 has already left the window, so one column in four is wrong.
      - serious
      - The window advances when the first tap, c - floor((TAPS - 1) / 2), enters the next word.
-     - ``test=sweep`` over every alignment and fraction, compared with the model
+     - ``test=sweeps`` over every alignment and fraction, compared with the model
    * - DR-4
      - An unsigned u10.12 source position wraps at the line ends (step 1.03 reaches 1024.85, read as 0.85), so edge columns take pixels from the far end.
      - serious
      - Positions are s14.12, wide enough for any register values, taps are clamped to 0 to 1023 and the window stops at word 255.
-     - ``test=sweep`` (negative START, STEP 1.03 and 1.99, corr -0.5 at column 0 and +1.5 at column 1023)
+     - ``test=sweeps`` (negative START, STEP 1.03 and 1.99, corr -0.5 at column 0 and +1.5 at column 1023)
    * - DR-5
      - With the FIFO read pointer on the free branch and the writer gated, the first word after a gap is popped before the writer's gate passes an edge and is lost.
      - serious
      - The FIFO read side shares the write gate with the writer and pops only in a gated cycle. Only the empty detection runs on the free branch.
-     - ``test=gating`` (a line after a long gap, first beat at every alignment to the gate enable)
+     - ``test=review`` (a line after a long gap, first beat at every alignment to the gate enable)
    * - DR-6
      - Detector lines are not tied to ticks, so with the writer behind the datapath gates the gates stay open in line gaps and idle clock power is about 85% of full load.
      - serious
@@ -81,12 +81,12 @@ The plan was reviewed against the requirements before design work started, and a
      - A belt position advanced by a fixed step per tick drifts against the detector's own line rate. A 0.1% belt slowdown moves the selection three lines in about 2,460 ticks and out of the buffer, after which every line is wrong.
      - serious
      - Each stored line carries the belt position at its arrival, and the pair and weight are found by comparing the output line's belt position with those, so nothing accumulates.
-     - ``test=gating`` (belt speed changed by 10% during the run, selection stays legal and exact)
+     - ``test=review`` (belt speed changed by 10% during the run, selection stays legal and exact)
    * - DR-15
      - A detector reset alone discards partial lines on both sides. With the pairing kept in line counts, the two energies can end one belt line apart for good, with no error flagged.
      - serious
      - The pairing is carried by the stored belt positions and DELAY_HI and DELAY_LO, not by line numbers, so a lost line on either side doesn't move it.
-     - ``test=gating`` (a detector reset between lines, pairs exact afterwards)
+     - ``test=review`` (a detector reset between lines, pairs exact afterwards)
    * - DR-16
      - rst_det_n clears clk_core flops of the FIFO and writer asynchronously, so a reset near a clk_core edge can corrupt a writer request inside the SRAM's hold window and damage a complete line.
      - serious
@@ -96,9 +96,9 @@ The plan was reviewed against the requirements before design work started, and a
      - With legal lines W - 5 to W - 1, rows four lines apart can't both be inside the range at any belt position, and at 3.5 lines half of the output lines are illegal.
      - serious
      - Legal lines W - 6 to W - 1, overrun detected per word, and a limit of three lines between the rows, which leaves one line for jitter.
-     - ``test=gating`` (rows three lines apart at the edge of the range)
+     - ``test=review`` (rows three lines apart at the edge of the range)
    * - DR-18
      - An encoder tick during an active output line (back-pressure stretches a line past the next tick) has no defined result, so the framer and the model can't agree.
      - moderate
      - Every tick advances the belt position. One tick is queued with its own selection, and a further one sets MISSED_LINE and produces no line.
-     - ``test=flags``, ``test=gating``
+     - ``test=errors``, ``test=review``

@@ -147,12 +147,12 @@ with an arithmetic shift, so p_k lies between a_k and b_k. The filter output is
 
   y = clamp((sum over k of C[ph][k] p_k + 512) >> 10, 0, 65535)
 
-with C[ph][k] the coefficient (s1.10) of the energy. TAPS is a build parameter of the block (2 to 6, four as built) and is read in INFO.
+with C[ph][k] the coefficient (s1.10) of the energy. TAPS is a build parameter of the block (2 to 6, two as built) and is read in INFO.
 
 Host access
 -----------
 
-The AXI4-Lite slave handles one transaction at a time. A write is taken when awvalid and wvalid are both high, and awready and wready rise together for one cycle. The response follows on bvalid and is held until bready. A read is taken with arready, and the data follow on rvalid, held until rready. A write and a read presented in the same cycle are served write first, so a read of the same address returns the written value. Byte lanes with wstrb low are left unchanged, and bits without a field read as zero and ignore writes.
+The AXI4-Lite slave handles one transaction at a time, and no ready depends on a valid in the same cycle. The write address and the write data are taken independently and may come in either order or together. While no transaction is open, awready and wready are high until their channel has been taken, and arready is high unless half of a write has been taken. The write is done when both halves are in, and its response follows on bvalid, held until bready. A read is taken with arready, and the data follow on rvalid, held until rready. A write and a read presented in the same cycle are both taken and served write first, so a read of the same address returns the written value. Byte lanes with wstrb low are left unchanged, and bits without a field read as zero and ignore writes.
 
 An address outside the map below, or a coefficient of a tap k at or above TAPS, answers SLVERR (bresp or rresp 2'b10), writes nothing and reads zero. Any other access answers OKAY. Read-only registers ignore writes and answer OKAY.
 
@@ -258,7 +258,7 @@ Clocks and modes
 
 clk_core is ref_food when clk_sel is low and ref_bag when it is high, through a glitch-free switch. clk_sel may change between output lines. The switch waits for a falling edge of the old clock and then of the new one, so clk_core stops for at most two periods of each clock and no phase is shorter than that of either reference. clk_reg is clk_core divided by two and rises with every other rising edge of clk_core. clk_det may run at up to 62.5 MHz in either mode, and the block keeps up with one beat per clk_det cycle on both energies.
 
-In scan shift (test_mode and scan_en high) tck clocks every register, and the eight chains run from scan_in[i] to scan_out[i]. test_mode may change only while rst_n is low.
+In scan shift (test_mode and scan_en high) tck clocks every register, and the eight chains run from scan_in[i] to scan_out[i]. test_mode may change only while rst_n is low. A change of test_mode may then shorten one clk_core phase, which is harmless because every register is in reset.
 
 Resets
 ------

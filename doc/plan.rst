@@ -70,7 +70,7 @@ Each energy has its own input path and line buffer, and the two meet in the outp
      - any
      - two-flop synchronizer, reset synchronizer
 
-The parameter TAPS (2 to 6) sets the filter length. Four taps are built. The tap count changes the size of the interpolators and coefficient tables but not the throughput.
+The parameter TAPS (2 to 6) sets the filter length. Two taps are built, because that comes nearest the planned size (run r01 gives the cell count at each tap count). The tap count changes the size of the interpolators and coefficient tables but not the throughput.
 
 Memories and bank bandwidth
 ---------------------------

@@ -1,5 +1,5 @@
 module ranomafana_ders #(
-  parameter int TAPS = 4
+  parameter int TAPS = 2
 ) (
   input  logic [31:0] det_hi_data,
   input  logic        det_hi_valid,
@@ -76,6 +76,10 @@ module ranomafana_ders #(
   logic          write_gate_lo;
   logic          read_gate_enable;
   logic          map_gate_enable;
+  logic          write_gate_open_hi;
+  logic          write_gate_open_lo;
+  logic          read_gate_open;
+  logic          map_gate_open;
 
   logic          enable;
   logic [15:0]   tick_rate;
@@ -219,37 +223,46 @@ module ranomafana_ders #(
   );
 
   // root clock gates
+  // The datapath gates are held open while the core reset is asserted, so every
+  // gated register also sees clock edges in reset. A simulation that starts with
+  // the reset already low gives the asynchronous reset no edge, and without the
+  // clock it would never reach the reset state the hardware takes.
+  assign write_gate_open_hi = write_gate_hi | ~reset_core_n;
+  assign write_gate_open_lo = write_gate_lo | ~reset_core_n;
+  assign read_gate_open = read_gate_enable | ~reset_core_n;
+  assign map_gate_open = map_gate_enable | ~reset_core_n;
+
   clock_gate u_gate_write_hi (
     .clk(clk_core),
-    .enable(write_gate_hi),
+    .enable(write_gate_open_hi),
     .test_enable(scan_en),
     .gated_clk(clk_write_hi)
   );
 
   clock_gate u_gate_write_lo (
     .clk(clk_core),
-    .enable(write_gate_lo),
+    .enable(write_gate_open_lo),
     .test_enable(scan_en),
     .gated_clk(clk_write_lo)
   );
 
   clock_gate u_gate_read_hi (
     .clk(clk_core),
-    .enable(read_gate_enable),
+    .enable(read_gate_open),
     .test_enable(scan_en),
     .gated_clk(clk_read_hi)
   );
 
   clock_gate u_gate_read_lo (
     .clk(clk_core),
-    .enable(read_gate_enable),
+    .enable(read_gate_open),
     .test_enable(scan_en),
     .gated_clk(clk_read_lo)
   );
 
   clock_gate u_gate_map (
     .clk(clk_core),
-    .enable(map_gate_enable),
+    .enable(map_gate_open),
     .test_enable(scan_en),
     .gated_clk(clk_map)
   );

@@ -66,6 +66,10 @@ module register_file #(
 );
 
   logic        idle;
+  logic        address_held;
+  logic        data_held;
+  logic        take_address;
+  logic        take_data;
   logic        take_write;
   logic        take_read;
   logic        write_pending;
@@ -102,23 +106,42 @@ module register_file #(
   logic [15:0] line_count;
 
   // handshake
-  // ready is high whenever no transaction is open and is masked only by the
-  // reset, so the first transfer can complete in the first cycle after release.
+  // The write address and data channels are taken independently, so neither
+  // ready depends on a valid in the same cycle. A read is taken only with no
+  // write half-received, which keeps the write of a simultaneous pair first.
   assign idle = ~(write_pending | read_pending | axi_bvalid | axi_rvalid);
-  assign axi_awready = idle & reset_reg_n;
-  assign axi_wready = idle & reset_reg_n;
-  assign axi_arready = idle & reset_reg_n;
+  assign axi_awready = idle & ~address_held & reset_reg_n;
+  assign axi_wready = idle & ~data_held & reset_reg_n;
+  assign axi_arready = idle & ~address_held & ~data_held & reset_reg_n;
 
-  assign take_write = idle & axi_awvalid & axi_wvalid;
-  assign take_read = idle & axi_arvalid;
+  assign take_address = axi_awready & axi_awvalid;
+  assign take_data = axi_wready & axi_wvalid;
+  assign take_write = (take_address | address_held) & (take_data | data_held);
+  assign take_read = axi_arready & axi_arvalid;
+
+  always_ff @(posedge clk_reg or negedge reset_reg_n) begin
+    if (!reset_reg_n) begin
+      address_held <= 1'b0;
+      data_held <= 1'b0;
+    end else begin
+      address_held <= (take_address | address_held) & ~take_write;
+      data_held <= (take_data | data_held) & ~take_write;
+    end
+  end
 
   always_ff @(posedge clk_reg or negedge reset_reg_n) begin
     if (!reset_reg_n) begin
       write_address <= '0;
+    end else if (take_address) begin
+      write_address <= axi_awaddr[12:2];
+    end
+  end
+
+  always_ff @(posedge clk_reg or negedge reset_reg_n) begin
+    if (!reset_reg_n) begin
       write_data <= '0;
       write_strobe <= '0;
-    end else if (take_write) begin
-      write_address <= axi_awaddr[12:2];
+    end else if (take_data) begin
       write_data <= axi_wdata;
       write_strobe <= axi_wstrb;
     end
