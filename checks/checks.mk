@@ -1,0 +1,37 @@
+BUILD ?= build
+OUT ?= $(BUILD)/ranomafana_ders
+RTL_LIST ?= flow/rtl_files.txt
+RTL_FILES ?= $(shell grep -v '^\s*\#' $(RTL_LIST) 2>/dev/null)
+SDC_DIR ?= constraints
+
+# synth, final, rtl or a netlist path
+XCHECK_NETLIST ?= synth
+# placed or final
+SCAN_STAGE ?= placed
+# cts or final
+CLOCK_STAGE ?= final
+SDF_STAGE ?= final
+
+CHECK_ENV = OUT=$(abspath $(OUT)) SDC_DIR=$(abspath $(SDC_DIR)) RTL_FILES="$(RTL_FILES)"
+
+.PHONY: checks reset-xcheck scan-flush clock-report idle-power mux-phases tm2-check
+
+checks: reset-xcheck scan-flush clock-report idle-power mux-phases tm2-check
+
+reset-xcheck:
+	@$(CHECK_ENV) XCHECK_NETLIST=$(XCHECK_NETLIST) bash checks/reset_xcheck.sh
+
+scan-flush:
+	@$(CHECK_ENV) SCAN_STAGE=$(SCAN_STAGE) bash checks/scan_flush.sh
+
+clock-report:
+	@$(CHECK_ENV) CLOCK_STAGE=$(CLOCK_STAGE) bash checks/clock_report.sh
+
+idle-power:
+	@$(CHECK_ENV) bash checks/idle_power.sh
+
+mux-phases:
+	@$(CHECK_ENV) SDF_STAGE=$(SDF_STAGE) bash checks/mux_phases.sh
+
+tm2-check:
+	@$(CHECK_ENV) bash checks/tm2_check.sh

@@ -1,0 +1,24 @@
+package require json
+
+# standard-cell power of one report, in W
+proc standard_cell_power {file} {
+  set channel [open $file]
+  set report [json::json2dict [read $channel]]
+  close $channel
+  set total 0.0
+  foreach group {Sequential Combinational Clock} {
+    set total [expr {$total + [dict get $report $group total]}]
+  }
+  return $total
+}
+
+lassign $argv idle_json load_json limit_pct
+set idle [standard_cell_power $idle_json]
+set load [standard_cell_power $load_json]
+if {$load <= 0.0} {
+  puts "CHECK idle-power FAIL full-load power is $load W"
+  exit 1
+}
+set ratio [expr {100.0 * $idle / $load}]
+puts [format "CHECK idle-power %s idle_over_load_pct %.2f (limit %s) idle_mw %.3f load_mw %.3f standard cells, food mode" \
+  [expr {$ratio <= $limit_pct ? "PASS" : "FAIL"}] $ratio $limit_pct [expr {$idle * 1e3}] [expr {$load * 1e3}]]
