@@ -1,0 +1,78 @@
+# tie clusters
+# repair_tie_fanout would give every load a tie cell of its own. Instead the
+# loads of all tie nets are split by location into clusters of at most the
+# Liberty's default_max_fanout of 8, and each cluster gets one new tie cell at
+# its centre.
+set tie_fanout 8
+
+proc tie_clusters {points} {
+  set size [llength $points]
+  if {$size <= $::tie_fanout} {
+    return [list $points]
+  }
+  set groups [expr {($size + $::tie_fanout - 1) / $::tie_fanout}]
+  set lower_groups [expr {$groups / 2}]
+  set lower_size [expr {$size * $lower_groups / $groups}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  concat [tie_clusters [lrange $sorted 0 [expr {$lower_size - 1}]]] \
+    [tie_clusters [lrange $sorted $lower_size end]]
+}
+
+proc cluster_tie_cells {master_name pin_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set points {}
+  set old_count 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL"} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          lappend loads $iterm [[$iterm getInst] getBBox]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend loads $bterm [[lindex [$bterm getBPins] 0] getBBox]
+      }
+      foreach {term box} $loads {
+        lappend points [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        $term disconnect
+      }
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+    incr old_count
+  }
+
+  set index 0
+  foreach cluster [tie_clusters $points] {
+    set name tie_${master_name}_$index
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm $pin_name] connect $net
+    set x 0
+    set y 0
+    foreach point $cluster {
+      lassign $point term point_x point_y
+      $term connect $net
+      incr x $point_x
+      incr y $point_y
+    }
+    set count [llength $cluster]
+    $inst setLocation [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  utl::report "$master_name: [llength $points] loads, $old_count cells before, $index after"
+}
+
+cluster_tie_cells {*}$tie_low
+cluster_tie_cells {*}$tie_high

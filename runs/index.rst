@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Timing is at the slow corner in food mode unless the row says otherwise, and before the clock tree it uses ideal clocks and placement parasitics. Records of the runs that decided something are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01, TAPS 2 to 6
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 657,144 (TAPS 2) to 1,575,501 (TAPS 6)
+     - r01_taps.rst
+   * - r02, TAPS 4
+     - global placement, stopped in repair_design
+     - not reached
+     - not reached
+     - not reached
+     - n/a
+     - n/a
+     - 899,901 after ABC buffer removal
+     - r02_first_place.rst
+   * - r03, TAPS 2
+     - detailed placement
+     - +0.534 (baggage +3.029, shift +7.240)
+     - 0
+     - -0.538
+     - n/a
+     - n/a
+     - 710,615
+     - r03_place_taps2.rst
