@@ -250,6 +250,44 @@ The floorplan follows the data flow. The nine macro strips block Metal1 to Metal
 
 The core is a 1.3:1 rectangle, wider than tall, sized so that the standard-cell area of the synthesized netlist with scan flops is 54% of the core area less the macro area. The floorplan stage computes it from each synthesis, and the channel and band heights from the synthesized area of the units that each region holds at the same utilization. Macros sit flush with the west and east core edges, which leaves a vertical spine in the middle. The det_hi pins are on the west edge at the high-energy channel and the det_lo pins at the low-energy channel, the out pins on the east edge at the central band, and the south pins within the spine, with the clock pins at its south end. The clk_core trunk runs up the spine to the root gates at the die centre.
 
+The sizes below come from the synthesis of run r03 at TAPS 2, with every flop counted at the area of its scan twin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - standard-cell area
+     - synthesized netlist less ABC buffers, flops at scan-flop area
+     - 673,699 um2
+   * - free area
+     - cell area / 0.54
+     - 1.248 mm2
+   * - macro area
+     - 9 x 784.48 x 191.34 um
+     - 1.351 mm2
+   * - core
+     - (free + macro area) at 1.3:1, rounded up to whole rows
+     - 1838.40 x 1417.50 um
+   * - spine
+     - core width less two macro widths
+     - 269.44 um
+   * - macro rows
+     - 4 x 191.34 um
+     - 765.36 um
+   * - high-energy channel
+     - 476,848 um2 of its units at 54%, spread over the channel and its share of the spine
+     - 213.7 um
+   * - low-energy channel
+     - 467,164 um2 at 54%
+     - 209.3 um
+   * - central band
+     - 289,168 um2 at 54%, at least the map macro's height
+     - 229.1 um
+
+The three heights and the macro rows add up to the core height. The map macro fills the west end of the central band, so the mapper, tracker, registers and output stage sit east of it and in the spine, next to the out pins on the east edge.
+
 Power grid
 ----------
 
