@@ -24,7 +24,13 @@ Ranomafana-DERS is the dual-energy co-registration resampler of a line-scan X-ra
 
 Sign-off so far: `signoff run --only lock,design,bench,coverage,mutants` passes, `signoff run --early` passes lock, constrained, exceptions and sdc in every mode on the placed database, and `gatesim` passes every run on the synthesized netlist. The clock tree, routing, GDS and the whole sign-off run are not done yet; signoff/pending lists the project's own checks that have not passed.
 
-The design is not signed off.
+The design is not signed off. Open items:
+
+- The clock tree, routing, GDS and the whole sign-off run in every mode are not done yet.
+- The project's own checks of insertion delay, skew, idle power, switching phases, scan flush and TopMetal2 have not run on a final layout (signoff/pending).
+- The locked size limit gives 62,000 planned cells, twice the specification's 31,000. The placed count is held here against 31,000, and no legal tap count reaches it (runs/r01).
+- In RTL simulation from random register values (Verilator `+verilator+rand+reset+2`), 3 of 16 seeds fail after a single power-up reset, because a reset net that starts low gets no edge while the clock is stopped: `divider_enable` passes one extra clk_reg edge inside the reset, and the tracker can add a random TICK_RATE for the two cycles before the register file leaves reset. The hardware resets on level, and the gate-level runs from random starts pass (signoff gatesim on the synthesized netlist). The bench as signoff runs it passes.
+- Two mutants survive (28 of 30 caught): an inverted clear qualifier in the STATUS write-1-to-clear, which only differs when an event falls in the first of the two clk_core cycles of a clk_reg write and can't be aimed from the ports, and a missing reset on `u_tracker.start`, which is reloaded before anything reads it.
 
 ## Documents
 
