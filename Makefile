@@ -81,12 +81,16 @@ ci-flow: $(OUT)/global.odb
 	$(MAKE) --no-print-directory reports STAGE=global
 	ODB=$(OUT)/global.odb $(OPENROAD) checks/floorplan_targets.tcl
 
+# supply feed points for the drop analysis, generated from the power grid
+power-sources: $(OUT)/pdn.odb
+	ODB=$(OUT)/pdn.odb SOURCES=signoff/power_sources.toml $(OPENROAD) flow/power_sources.tcl
+
 # continuous integration
 # Each step runs even when an earlier one fails, and the last line counts them.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_STEPS := ci-function ci-flow ci-early
 
-.PHONY: ci ci-function ci-early signoff
+.PHONY: ci ci-function ci-early signoff power-sources
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -63,7 +63,7 @@ Inputs are assumed to be driven by an sg13g2_buf_4 or stronger, and outputs to s
 Power
 -----
 
-The supply pins are the block's TopMetal1 vertical straps, VDD and VSS, at 1.2 V nominal. The block routes nothing on TopMetal2, so the chip's TopMetal2 straps may cross it anywhere. The chip is expected to run horizontal TopMetal2 straps over the block, one VDD and one VSS strap in every 200 um of height, each 10 um wide, and to join them to the block's TopMetal1 straps with vias at every crossing. The block's static IR-drop limit of 3% per rail is measured from those crossings, and the chip's own drop to them belongs to the chip's budget.
+The supply pins are the block's TopMetal1 vertical straps, VDD and VSS, at 1.2 V nominal. The block routes nothing on TopMetal2, so the chip's TopMetal2 straps may cross it anywhere. The chip is expected to run horizontal TopMetal2 straps over the block, each 10 um wide, with a VDD strap centred 100 um and a VSS strap 200 um above the block's lower edge in every 200 um of height, and to join them to the block's TopMetal1 straps with vias at every crossing. The block's TopMetal1 straps are 3 um wide and alternate between VDD and VSS every 50 um. The block's static IR-drop limit of 3% per rail is measured from those crossings, and the chip's own drop to them belongs to the chip's budget.
 
 Resets
 ------

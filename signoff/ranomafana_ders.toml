@@ -1,4 +1,4 @@
-include = "signoff/ranomafana_ders.limits.toml"
+include = ["signoff/ranomafana_ders.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
