@@ -42,3 +42,21 @@ Each row is one run of the flow or of the sign-off command. Timing is at the slo
      - n/a
      - 710,615
      - r03_place_taps2.rst
+   * - r04, TAPS 2
+     - clock tree
+     - +0.406 (fast +3.031)
+     - 0
+     - +0.059 (shift -0.222)
+     - n/a
+     - n/a
+     - not recorded
+     - r04_cts.rst
+   * - r05, TAPS 2
+     - global route, stopped
+     - +0.007 on the experiment copy
+     - not recorded
+     - not recorded
+     - 20,625 (probe)
+     - n/a
+     - not recorded
+     - r05_route_congestion.rst

@@ -1,0 +1,50 @@
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+PYTHON_EXE ?= python3
+BACKEND_TCL := flow/sram_views.tcl flow/kit.tcl flow/settings.tcl $(MODES:%=$(SDC_DIR)/%.sdc)
+
+.PHONY: cts route eco final gds views
+cts: $(OUT)/cts.odb
+route: $(OUT)/route.odb
+eco: $(OUT)/eco.odb
+final: $(OUT)/final.odb
+gds: $(OUT)/final.gds
+views: $(OUT)/$(DESIGN)_slow.lib $(OUT)/$(DESIGN)_fast.lib
+
+# content stamps
+$(OUT)/cts.sha256: $(OUT)/placed.odb flow/cts.tcl $(BACKEND_TCL) FORCE
+$(OUT)/route.sha256: $(OUT)/cts.odb flow/route.tcl $(BACKEND_TCL) FORCE
+$(OUT)/eco.sha256: $(OUT)/route.odb flow/eco.tcl $(BACKEND_TCL) FORCE
+$(OUT)/final.sha256: $(OUT)/eco.odb flow/finish.tcl $(BACKEND_TCL) FORCE
+$(OUT)/gds.sha256: $(OUT)/final.odb flow/stream.py FORCE
+$(OUT)/view_slow.sha256 $(OUT)/view_fast.sha256: $(OUT)/final.odb flow/finish.tcl $(BACKEND_TCL) FORCE
+
+# stages
+$(OUT)/cts.odb: $(OUT)/cts.sha256
+	$(OPENROAD) flow/cts.tcl > $(OUT)/cts.log 2>&1 || (tail -20 $(OUT)/cts.log; false)
+
+$(OUT)/route.odb: $(OUT)/route.sha256
+	$(OPENROAD) flow/route.tcl > $(OUT)/route.log 2>&1 || (tail -20 $(OUT)/route.log; false)
+
+# The ECO starts from a copy of the routed database and edits it in place,
+# once for each corner in food and in shift, whose scan inputs food leaves
+# untimed, and leaves it as it is where nothing fails.
+$(OUT)/eco.odb: $(OUT)/eco.sha256
+	cp $(OUT)/route.odb $(OUT)/eco_work.odb
+	cp $(OUT)/route.spef $(OUT)/eco.spef
+	for mode in food shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner $(OPENROAD) flow/eco.tcl > $(OUT)/eco_$${mode}_$$corner.log 2>&1 || { tail -20 $(OUT)/eco_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	mv $(OUT)/eco_work.odb $@
+
+$(OUT)/final.odb: $(OUT)/final.sha256
+	$(OPENROAD) flow/finish.tcl > $(OUT)/final.log 2>&1 || (tail -20 $(OUT)/final.log; false)
+
+$(OUT)/final.gds: $(OUT)/gds.sha256
+	$(PYTHON_EXE) flow/stream.py --technology $(PLATFORM_DIR)/sg13g2.lyt \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef \
+	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --gds $(PLATFORM_DIR)/gds/$(SRAM).gds \
+	  --def $(OUT)/final.def --top $(DESIGN) --out $@ > $(OUT)/gds.log 2>&1 || (tail -20 $(OUT)/gds.log; false)
+
+$(OUT)/$(DESIGN)_%.lib: $(OUT)/view_%.sha256
+	VIEW_CORNER=$* $(OPENROAD) flow/finish.tcl > $(OUT)/view_$*.log 2>&1 || (tail -20 $(OUT)/view_$*.log; false)

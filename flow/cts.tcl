@@ -1,0 +1,383 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] sram_views.tcl]
+
+read_db $out_dir/placed.odb
+define_corners slow fast
+read_liberty -corner slow [lindex $slow_libs 0]
+read_liberty -corner fast [lindex $fast_libs 0]
+read_sram_corrected slow [lindex $slow_libs 1]
+read_sram_corrected fast [lindex $fast_libs 1]
+read_mode food
+# scan_en is left free, against the mode's case analysis, so that repair
+# buffers its net and hold repair sees the shift paths.
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_dont_use $synth_dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set x_middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set y_middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+
+proc instances {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+proc place_row {insts x y} {
+  foreach inst $insts {
+    place_inst -name [$inst getName] -location [list $x $y] -status PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth] / double($::dbu) + 0.48}]
+  }
+}
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+}
+
+# clock switches
+set y_switch [expr {[[$block getCoreArea] yMin] / double($dbu) + 2 * $row_height}]
+set clock_pins {}
+foreach name {ref_food ref_bag tck clk_det} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  dict set clock_pins $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set x_switch [expr {min([dict get $clock_pins ref_food], [dict get $clock_pins ref_bag], [dict get $clock_pins tck]) - 10}]
+place_row [instances u_mux_ref.*] $x_switch $y_switch
+place_row [instances u_mux_test.*] $x_switch [expr {$y_switch + 2 * $row_height}]
+place_row [instances u_det_clk_mux] [dict get $clock_pins clk_det] $y_switch
+
+# root gates
+set root_gates [instances u_gate_*.u_icg]
+if {[llength $root_gates] != 6} {
+  utl::error FLW 40 "expected 6 root clock gates, found [llength $root_gates]"
+}
+place_row [lrange $root_gates 0 2] [expr {$x_middle - 12}] $y_middle
+place_row [lrange $root_gates 3 5] [expr {$x_middle - 12}] [expr {$y_middle + $row_height}]
+detailed_placement
+foreach inst [concat [instances u_mux_ref.*] [instances u_mux_test.*] [instances u_det_clk_mux] $root_gates] {
+  $inst setPlacementStatus FIRM
+}
+
+# trunk
+# The hand-placed buffers are of a size that the tree builder doesn't use,
+# because it skips any net that already holds one of its own buffers.
+set trunk_buffer sg13g2_buf_16
+set trunk_driver [[lindex [instances u_mux_test.u_nand_out] 0] findITerm Y]
+set net [$trunk_driver getNet]
+lassign [location $trunk_driver] x_start y_start
+set trunk {}
+for {set stage 0} {$stage <= 2} {incr stage} {
+  set y [expr {$y_start + ($y_middle - 2 * $row_height - $y_start) * $stage / 2.0}]
+  set x [expr {$stage == 0 ? $x_start + 4 : $x_middle}]
+  lappend trunk [sta::sta_to_db_inst [insert_buffer -buffer_cell $trunk_buffer -net [$net getName] -location [list $x $y] \
+    -buffer_name clock_trunk -net_name clock_trunk]]
+}
+
+# tree roots
+# Each branch root gets one buffer for the gates below and one for the
+# registers, so that a tree of registers can be delayed alone. Gates spread
+# over several bands of the floorplan get a buffer in each band instead: one
+# tree across the die put about 0.4 ns more ahead of them.
+proc bands {pins} {
+  set points {}
+  foreach pin $pins {
+    lappend points [list {*}[location [[ord::get_db_block] findITerm $pin]] $pin]
+  }
+  set bands {}
+  set band {}
+  set last {}
+  foreach point [lsort -real -index 1 $points] {
+    lassign $point x y pin
+    if {$last ne {} && $y - $last > 100} {
+      lappend bands $band
+      set band {}
+    }
+    lappend band $pin
+    set last $y
+  }
+  lappend bands $band
+}
+proc centre {pins} {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach pin $pins {
+    lassign [location [[ord::get_db_block] findITerm $pin]] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  list [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}]
+}
+# loads in groups of eight
+proc share_loads {driver master name {beside 0}} {
+  set loads {}
+  foreach iterm [[$driver getNet] getITerms] {
+    if {$iterm ne $driver && [$iterm isInputSignal]} {
+      lappend loads [list {*}[location $iterm] [$iterm getName]]
+    }
+  }
+  set groups [expr {([llength $loads] + 7) / 8}]
+  if {$groups < 2} {
+    return 0
+  }
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set loads [lsort -real -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group {}
+    foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+      lappend group [lindex $load 2]
+    }
+    if {$beside} {
+      lassign [location $driver] x y
+      set place [list [expr {$x + 3 * ($first / $size + 1)}] $y]
+    } else {
+      set place [centre $group]
+    }
+    insert_buffer -buffer_cell $master -load_pins $group -location $place -buffer_name $name -net_name $name
+  }
+  return $groups
+}
+set clock_gate sg13g2_slgcp_1
+set tree_nets {}
+set leaf_roots {}
+proc drive_loads {driver exclude} {
+  set gate_loads {}
+  set other_loads {}
+  foreach iterm [[$driver getNet] getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal] || [$iterm getInst] in $exclude} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] eq $::clock_gate} {
+      lappend gate_loads [$iterm getName]
+    } else {
+      lappend other_loads [$iterm getName]
+    }
+  }
+  lassign [location $driver] x y
+  foreach loads [list $gate_loads $other_loads] kind {gates registers} offset {4 14} {
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::trunk_buffer -load_pins $loads \
+      -location [list [expr {$x + $offset}] $y] -buffer_name clock_root -net_name clock_root]]
+    lappend ::trunk $buffer
+    if {$kind eq "gates" && [llength [bands $loads]] > 1} {
+      foreach band [bands $loads] {
+        set band_buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::trunk_buffer -load_pins $band \
+          -location [centre $band] -buffer_name clock_band -net_name clock_band]]
+        lappend ::trunk $band_buffer
+        lappend ::tree_nets [[[$band_buffer findITerm X] getNet] getName]
+      }
+      continue
+    }
+    lappend ::tree_nets [[[$buffer findITerm X] getNet] getName]
+    if {$kind eq "registers"} {
+      lappend ::leaf_roots [$buffer findITerm X]
+    }
+  }
+}
+drive_loads [[lindex $trunk end] findITerm X] $root_gates
+foreach inst $root_gates {
+  drive_loads [$inst findITerm GCLK] {}
+}
+drive_loads [[lindex [instances u_det_clk_mux] 0] findITerm X] {}
+# An inferred gate with up to 16 registers drives their leaf buffers beside
+# it, which saves a tree's first buffer.
+set inferred_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate && $inst ni $root_gates} {
+    lappend inferred_gates $inst
+  }
+}
+foreach inst $inferred_gates {
+  set driver [$inst findITerm GCLK]
+  set kinds {}
+  foreach iterm [[$driver getNet] getITerms] {
+    if {$iterm ne $driver && [$iterm isInputSignal]} {
+      dict set kinds [expr {[[[$iterm getInst] getMaster] getName] eq $clock_gate}] 1
+    }
+  }
+  if {[dict size $kinds] > 1} {
+    drive_loads $driver {}
+  } elseif {[dict exists $kinds 0] && [llength [[$driver getNet] getITerms]] <= 17} {
+    share_loads $driver sg13g2_buf_8 clock_leaf 1
+    lappend leaf_roots $driver
+  } else {
+    lappend tree_nets [[$driver getNet] getName]
+    if {[dict exists $kinds 0]} {
+      lappend leaf_roots $driver
+    }
+  }
+}
+utl::report "[llength $tree_nets] tree roots, [llength $leaf_roots] of them on registers"
+detailed_placement
+foreach inst $trunk {
+  $inst setPlacementStatus FIRM
+}
+
+# clock tree
+# Insertion delay is ignored, because the SRAM clock pins would otherwise go
+# on a macro tree of their own. Gates are held, or the builder clones them.
+set held_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held_gates $inst
+  }
+}
+# The tree builder splits the list of nets at spaces and takes braces
+# literally, so the names go in as one plain string.
+clock_tree_synthesis -clk_nets [join $tree_nets] \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 400 -no_insertion_delay -apply_ndr none -dont_use_dummy_load
+foreach inst $held_gates {
+  $inst setPlacementStatus PLACED
+}
+
+# fanout
+# The builder gives a small tree's first buffer up to 32 loads.
+set fanout_count 0
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    lappend tree_buffers $inst
+  }
+}
+foreach inst $tree_buffers {
+  incr fanout_count [share_loads [$inst findITerm X] [[$inst getMaster] getName] clkbuf_fanout]
+}
+utl::report "$fanout_count buffers for the fanout limit"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# balance
+# A tree of clk_core registers whose mean latency at the slow corner lies
+# more than 0.1 ns below the plan's aim of 2.4 ns gets buffers at its root.
+# The link clock's trees are raised to its latest one.
+proc rise_arrival {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set arrival {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {\^ \(clock prop\)} [$path tag]]} {
+      lappend arrival [$path arrival]
+    }
+  }
+  $paths finish
+  if {$arrival eq {}} {
+    return {}
+  }
+  expr {[tcl::mathfunc::max {*}$arrival] * 1e9}
+}
+proc mean_latency {sinks} {
+  set total 0.0
+  set count 0
+  foreach sink $sinks {
+    set arrival [rise_arrival $sink]
+    if {$arrival ne {}} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  expr {$count ? $total / $count : {}}
+}
+proc clock_domain {iterm} {
+  while {[[$iterm getInst] getName] ni {u_det_clk_mux u_mux_test.u_nand_out}} {
+    set inst [$iterm getInst]
+    set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+    set iterm [[$input getNet] getFirstOutput]
+  }
+  [$iterm getInst] getName
+}
+proc tree_sinks {driver} {
+  set sinks {}
+  foreach iterm [[$driver getNet] getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks {*}[tree_sinks [[$iterm getInst] findITerm X]]
+    } else {
+      lappend sinks [$iterm getName]
+    }
+  }
+  return $sinks
+}
+set leaf_names {}
+set leaf_domains {}
+set leaf_sinks {}
+foreach driver $leaf_roots {
+  lappend leaf_sinks [tree_sinks $driver]
+  lappend leaf_names [[$driver getInst] getName]/[[$driver getMTerm] getName]
+  lappend leaf_domains [clock_domain $driver]
+}
+sta::worst_slack_cmd max
+set targets [dict create u_mux_test.u_nand_out 2.4 u_det_clk_mux 0.0]
+foreach domain $leaf_domains sinks $leaf_sinks {
+  if {$domain eq "u_det_clk_mux"} {
+    set mean [mean_latency $sinks]
+    if {$mean ne {} && $mean > [dict get $targets $domain]} {
+      dict set targets $domain $mean
+    }
+  }
+}
+set balance_count 0
+for {set round 0} {$round < 12} {incr round} {
+  set added 0
+  foreach driver_name $leaf_names domain $leaf_domains sinks $leaf_sinks {
+    set mean [mean_latency $sinks]
+    if {$mean ne {} && [dict get $targets $domain] - $mean > 0.1} {
+      set driver [$block findITerm $driver_name]
+      lassign [location $driver] x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [[$driver getNet] getName] -location [list [expr {$x + 2}] $y] \
+        -buffer_name clock_balance -net_name clock_balance
+      incr balance_count
+      incr added
+    }
+  }
+  utl::report "balance round $round: $added buffers"
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+set report [open $report_dir/cts_leaf_trees.txt w]
+foreach driver_name $leaf_names domain $leaf_domains sinks $leaf_sinks {
+  puts $report "[mean_latency $sinks] ns [llength $sinks] sinks $driver_name from $domain"
+}
+close $report
+detailed_placement
+
+# repair
+# The port budgets follow the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_mode food
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+# Delay cells are freed for hold repair alone, so that setup repair never
+# buffers with them.
+unset_dont_use sg13g2_dlygate4sd3_1
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# checks
+# scan_en goes back to the mode's value, so that no endpoint is left
+# unconstrained.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+check_stage cts
+report_cts
+write_db $out_dir/cts.odb

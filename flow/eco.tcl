@@ -1,0 +1,93 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] sram_views.tcl]
+
+# One corner a session: with both loaded, the generated clocks' latencies mix
+# the corners, and repair then chases hold misses that sign-off, one corner at
+# a time, doesn't see. The stage runs once for each corner on its own output.
+set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "food"}]
+read_db $out_dir/eco_work.odb
+read_liberty [lindex [set ${corner}_libs] 0]
+read_sram_corrected {} [lindex [set ${corner}_libs] 1]
+set ::clock_tree_built 1
+read_mode $mode
+# In the functional modes scan_en is left free, against their case analysis,
+# so that hold repair sees the shift paths too.
+if {$mode ne "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+set_dont_use $synth_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $route_adjust {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# extracted timing
+# Parasitics come from the stage before, which extracted after writing its
+# database, because extraction drops the router's patches.
+read_spef $out_dir/eco.spef
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set report [open $report_dir/eco_${mode}_$corner.txt w]
+puts $report "before: setup [format %.3f [expr {$setup_slack * 1e9}]] ns, hold [format %.3f [expr {$hold_slack * 1e9}]] ns"
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts $report "nothing to fix"
+  close $report
+  exit
+}
+
+# connections before the edit
+# A net whose pins or cells change or move loses its wires, and the router
+# then routes it again. Every other net keeps its wires.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getName] [[$iterm getInst] getLocation] [[$iterm getInst] getOrient]
+  }
+  return [lsort $pins]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set signature([$net getName]) [net_signature $net]
+  }
+}
+
+# edit
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use sg13g2_dlygate4sd3_1
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists signature($name)] || $signature($name) ne [net_signature $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+puts $report "rerouted nets: $touched"
+
+# route
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+set router_violations [detailed_route_num_drvs]
+check_antennas -report_file $report_dir/eco_antennas.txt
+supply_connections
+write_db $out_dir/eco_work.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/eco.spef
+read_spef $out_dir/eco.spef
+puts $report "after: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns, router violations $router_violations"
+close $report
+if {$router_violations > 0} {
+  utl::error FLW 60 "the ECO route left $router_violations violations, see $report_dir/eco_drc.rpt"
+}

@@ -1,0 +1,61 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] sram_views.tcl]
+
+# timing view
+# A view is written in a session with its corner alone, because with both
+# loaded the fast view takes the slow corner's clock-to-output. The SDC's
+# driving cells are left out, since write_timing_model would count the clock
+# port's driver into every arc.
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner $::env(VIEW_CORNER)
+  read_db $out_dir/final.odb
+  read_liberty [lindex [set ${corner}_libs] 0]
+  read_sram_corrected {} [lindex [set ${corner}_libs] 1]
+  proc set_driving_cell {args} {}
+  set ::clock_tree_built 1
+  read_mode food
+  read_spef $out_dir/final_$corner.spef
+  write_timing_model -library_name ${top_name}_$corner -cell_name $top_name $out_dir/${top_name}_$corner.lib
+  exit
+}
+
+read_db $out_dir/eco.odb
+define_corners slow fast
+read_liberty -corner slow [lindex $slow_libs 0]
+read_liberty -corner fast [lindex $fast_libs 0]
+read_sram_corrected slow [lindex $slow_libs 1]
+read_sram_corrected fast [lindex $fast_libs 1]
+set ::clock_tree_built 1
+read_mode food
+
+# fill
+# Plain fill cells only: the kit's decap cells break its rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+check_placement -verbose
+check_stage final
+
+# database, netlists and abstract
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog -remove_cells $fill_cells $out_dir/final.v
+write_verilog -include_pwr_gnd $out_dir/final_supply.v
+write_abstract_lef -bloat_occupied_layers $out_dir/$top_name.lef
+
+# parasitics
+# The kit's flow has one set of extraction rules, so both corners read the
+# same parasitics. Extraction drops the router's patches, so it comes after
+# the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/final.spef
+file copy -force $out_dir/final.spef $out_dir/final_slow.spef
+file copy -force $out_dir/final.spef $out_dir/final_fast.spef
+read_spef -corner slow $out_dir/final.spef
+read_spef -corner fast $out_dir/final.spef
+set report [open $report_dir/final.txt w]
+puts $report "setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+close $report
+report_design_area > $report_dir/final_area.txt
+report_cell_usage -file $report_dir/final_cells.txt
