@@ -11,6 +11,8 @@ SCAN_STAGE ?= placed
 # cts or final
 CLOCK_STAGE ?= final
 SDF_STAGE ?= final
+# final, or placed or cts for an estimate
+POWER_STAGE ?= final
 
 CHECK_ENV = OUT=$(abspath $(OUT)) SDC_DIR=$(abspath $(SDC_DIR)) RTL_FILES="$(RTL_FILES)"
 
@@ -28,7 +30,7 @@ clock-report:
 	@$(CHECK_ENV) CLOCK_STAGE=$(CLOCK_STAGE) bash checks/clock_report.sh
 
 idle-power:
-	@$(CHECK_ENV) bash checks/idle_power.sh
+	@$(CHECK_ENV) POWER_STAGE=$(POWER_STAGE) bash checks/idle_power.sh
 
 mux-phases:
 	@$(CHECK_ENV) SDF_STAGE=$(SDF_STAGE) bash checks/mux_phases.sh

@@ -36,8 +36,8 @@ cat "${summaries[@]}" >> "$log"
 
 result=$(cat "${summaries[@]}" | awk -v insertion_limit=$insertion_limit -v skew_limit=$skew_limit '
   $1 == "insertion" && $3 == "slow" {
-    insertion[$2] = $11; skew[$2] = $19
-    if ($11 > insertion_limit || $19 > skew_limit) failed = 1
+    insertion[$2] = $11; skew[$2] = $19; core_skew[$2] = $21
+    if ($20 != "core_skew" || $11 > insertion_limit || $19 > skew_limit || $21 > skew_limit) failed = 1
   }
   $1 == "insertion" { insertions++ }
   $1 == "slew" { slews++; limits += $5; over += $9; if ($9 > 0) failed = 1 }
@@ -47,9 +47,9 @@ result=$(cat "${summaries[@]}" | awk -v insertion_limit=$insertion_limit -v skew
       exit
     }
     slew_text = limits == 0 ? "none set in any mode" : sprintf("%d pins over", over)
-    printf "%s insertion_food_ns %s insertion_baggage_ns %s (limit %s) skew_food_ns %s skew_baggage_ns %s (limit %s) clock_path_slew %s\n",
+    printf "%s insertion_food_ns %s insertion_baggage_ns %s (limit %s) core_skew_food_ns %s core_skew_baggage_ns %s all_sink_skew_food_ns %s all_sink_skew_baggage_ns %s (limit %s) clock_path_slew %s\n",
       failed ? "FAIL" : "PASS", insertion["food"], insertion["baggage"], insertion_limit,
-      skew["food"], skew["baggage"], skew_limit, slew_text
+      core_skew["food"], core_skew["baggage"], skew["food"], skew["baggage"], skew_limit, slew_text
   }')
 echo "CHECK clock-report $result" >> "$log"
 

@@ -88,6 +88,10 @@ if {$mode in {food baggage}} {
     error "found $core_count clk_core and $reg_count clk_reg sinks"
   }
   set insertions [lsort -real -index 0 $insertions]
+  foreach clock {clk_core clk_reg} {
+    set arrivals [lmap insertion $insertions {expr {[lindex $insertion 2] eq $clock ? [lindex $insertion 0] : [continue]}}]
+    set own_skew($clock) [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+  }
   lassign [lindex $insertions 0] earliest earliest_pin
   lassign [lindex $insertions end] latest latest_pin
   set report [open $::env(SINK_REPORT) w]
@@ -95,9 +99,9 @@ if {$mode in {food baggage}} {
     puts $report [format "%.4f %s %s" {*}$insertion]
   }
   close $report
-  puts $summary [format "insertion %s %s sinks %d clk_core %d clk_reg %d max %.4f at %s min %.4f at %s skew %.4f" \
+  puts $summary [format "insertion %s %s sinks %d clk_core %d clk_reg %d max %.4f at %s min %.4f at %s skew %.4f core_skew %.4f reg_skew %.4f" \
     $mode $corner [llength $insertions] $core_count $reg_count $latest $latest_pin $earliest $earliest_pin \
-    [expr {$latest - $earliest}]]
+    [expr {$latest - $earliest}] $own_skew(clk_core) $own_skew(clk_reg)]
 }
 
 # slew at every pin of the limited clocks' networks

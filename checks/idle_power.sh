@@ -1,28 +1,48 @@
 #!/usr/bin/env bash
 set -u
 source "$(dirname "$0")/common.sh" idle-power
-require_tool verilator openroad tclsh python3
+require_tool verilator yosys openroad tclsh python3
 
 limit_pct=15
-database=${POWER_DB:-$OUT/final.odb}
-netlist=${POWER_NETLIST:-$OUT/final.v}
-spef=$OUT/final_slow.spef
-[ -s "$spef" ] || spef=$OUT/final.spef
-require "$database" "$netlist" tb/ranomafana_ders_tb.sv $cell_models $udp_models $sram_models
-[ -s "$spef" ] || fail "missing input $OUT/final_slow.spef (or $OUT/final.spef)"
+# final for sign-off; placed or cts gives an estimate that never passes
+stage=${POWER_STAGE:-final}
+database=${POWER_DB:-$OUT/$stage.odb}
+cell_liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+require "$database" tb/ranomafana_ders_tb.sv checks/clock_gates.v "$cell_liberty" $sram_models
 
 log=$check_dir/idle_power.log
 : > "$log"
-echo "database: $database netlist: $netlist parasitics: $spef" >> "$log"
 
-models=$check_dir/models/sg13g2_stdcell.v
-run "$log" python3 checks/cell_models.py "$cell_models" "$models"
+spef=""
+design_netlist=${POWER_NETLIST:-$OUT/final.v}
+if [ "$stage" = final ]; then
+  spef=$OUT/final_slow.spef
+  [ -s "$spef" ] || spef=$OUT/final.spef
+  [ -s "$spef" ] || fail "missing input $OUT/final_slow.spef (or $OUT/final.spef)"
+else
+  echo "note: estimate on the $stage database with estimated parasitics, not a sign-off figure" | tee -a "$log"
+  design_netlist=$check_dir/database_netlist.v
+  rm -f "$design_netlist"
+  run "$log" env NETLIST_DB="$database" NETLIST="$design_netlist" \
+    openroad -no_init -no_splash -threads 4 -exit checks/database_netlist.tcl
+fi
+require "$design_netlist"
+netlist=$check_dir/power_netlist.v
+rm -f "$netlist"
+run "$log" python3 checks/netlist_names.py "$design_netlist" "$netlist"
+echo "database: $database netlist: $netlist parasitics: ${spef:-estimated from placement}" >> "$log"
 
-# workload run of the final netlist
+# The kit's flop models rest on UDPs, which Verilator does not simulate.
+models=$check_dir/models/liberty_cells.v
+rm -f "$models"
+run "$log" yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $cell_liberty; write_verilog -noattr $models"
+require "$models"
+
+# workload run
 work=$check_dir/power_sim
-run "$log" verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 \
+run "$log" verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style -j 4 --build-jobs 4 \
   --top-module power_activity_tb -Mdir "$work" -o power_sim \
-  checks/power_activity_tb.sv tb/ranomafana_ders_tb.sv "$netlist" "$models" "$udp_models" $sram_models
+  checks/power_activity_tb.sv tb/ranomafana_ders_tb.sv "$netlist" "$models" checks/clock_gates.v $sram_models
 
 run_log=$check_dir/power_workload.log
 : > "$run_log"
@@ -36,8 +56,8 @@ load_start=$(figure load_start_ns)
 load_end=$(figure load_end_ns)
 [ -n "$idle_start" ] && [ -n "$idle_end" ] && [ -n "$load_start" ] && [ -n "$load_end" ] ||
   fail "workload run gave no idle and load windows (see $run_log)"
-bench=$(grep -o "^BENCH [A-Z]*" "$run_log" | tail -1)
-echo "windows: idle $idle_start to $idle_end ns, load $load_start to $load_end ns, ${bench:-no bench verdict}" >> "$log"
+grep -q "^BENCH PASS" "$run_log" || fail "workload run did not pass (see $run_log)"
+echo "windows: idle $idle_start to $idle_end ns, load $load_start to $load_end ns, bench passed" >> "$log"
 
 # activity and power of each window
 for window in idle load; do
@@ -56,6 +76,6 @@ for window in idle load; do
   require "$check_dir/power_$window.json"
 done
 
-tclsh checks/power_figure.tcl "$check_dir/power_idle.json" "$check_dir/power_load.json" $limit_pct >> "$log" 2>&1
+tclsh checks/power_figure.tcl "$check_dir/power_idle.json" "$check_dir/power_load.json" $limit_pct $stage >> "$log" 2>&1
 
 verdict "$log"

@@ -6,7 +6,13 @@ foreach lib $slow_libs {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_DIR)/food.sdc
-read_spef $::env(SPEF)
+if {$::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
 read_vcd -scope $::env(SCOPE) $::env(VCD)
+report_activity_annotation
 report_power -digits 6 -format json > $::env(POWER_JSON)
 report_power -digits 6

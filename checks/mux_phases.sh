@@ -5,7 +5,7 @@ require_tool openroad iverilog vvp python3
 
 stage=${SDF_STAGE:-final}
 database=${SDF_DB:-$OUT/$stage.odb}
-require "$database" $cell_models $udp_models $sram_models
+require "$database" $cell_models $udp_models
 
 log=$check_dir/mux_phases.log
 : > "$log"
@@ -35,7 +35,7 @@ for corner in slow fast; do
   sim_log=$work/simulation.log
   : > "$sim_log"
   run "$sim_log" iverilog -g2012 -gspecify -ginterconnect -DFUNCTIONAL -I"$work" -s mux_phases_tb \
-    -o "$work/mux_phases.vvp" checks/mux_phases_tb.sv "$work/netlist.v" "$models" "$udp_models" $sram_models
+    -o "$work/mux_phases.vvp" checks/mux_phases_tb.sv "$work/netlist.v" "$models" "$udp_models"
   run "$sim_log" vvp -n "$work/mux_phases.vvp" +sdf="$sdf" +corner=$corner +seed=${MUX_SEED:-7}
 
   # every delay must reach the simulation

@@ -12,7 +12,7 @@ proc standard_cell_power {file} {
   return $total
 }
 
-lassign $argv idle_json load_json limit_pct
+lassign $argv idle_json load_json limit_pct stage
 set idle [standard_cell_power $idle_json]
 set load [standard_cell_power $load_json]
 if {$load <= 0.0} {
@@ -20,5 +20,12 @@ if {$load <= 0.0} {
   exit 1
 }
 set ratio [expr {100.0 * $idle / $load}]
-puts [format "CHECK idle-power %s idle_over_load_pct %.2f (limit %s) idle_mw %.3f load_mw %.3f standard cells, food mode" \
-  [expr {$ratio <= $limit_pct ? "PASS" : "FAIL"}] $ratio $limit_pct [expr {$idle * 1e3}] [expr {$load * 1e3}]]
+set verdict [expr {$ratio <= $limit_pct ? "PASS" : "FAIL"}]
+set note ""
+# an estimate never passes
+if {$stage ne "final"} {
+  set verdict FAIL
+  set note ", estimate on the $stage database with estimated parasitics, sign-off needs final"
+}
+puts [format "CHECK idle-power %s idle_over_load_pct %.2f (limit %s) idle_mw %.3f load_mw %.3f standard cells, food mode%s" \
+  $verdict $ratio $limit_pct [expr {$idle * 1e3}] [expr {$load * 1e3}] $note]

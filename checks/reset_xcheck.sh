@@ -24,6 +24,12 @@ echo "design: $design" >> "$log"
 models=$check_dir/models/sg13g2_stdcell.v
 run "$log" python3 checks/cell_models.py "$cell_models" "$models"
 
+if [ "${XCHECK_NETLIST:-synth}" != rtl ]; then
+  rm -f "$check_dir/xcheck_netlist.v"
+  run "$log" python3 checks/netlist_names.py "$design" "$check_dir/xcheck_netlist.v"
+  design=$check_dir/xcheck_netlist.v
+fi
+
 run "$log" iverilog -g2012 -DFUNCTIONAL -s reset_xcheck_tb -o "$check_dir/reset_xcheck.vvp" \
   checks/reset_xcheck_tb.sv $design "$models" "$udp_models" $sram_models
 run "$log" vvp -n "$check_dir/reset_xcheck.vvp"

@@ -17,6 +17,7 @@ rm -f "$chains" "$netlist"
 run "$log" env SCAN_DB="$database" CHAIN_FILE="$chains" SCAN_NETLIST="$netlist" \
   openroad -no_init -no_splash -threads 4 -exit checks/scan_chains.tcl
 require "$chains" "$netlist"
+run "$log" python3 checks/netlist_names.py "$netlist" "$netlist"
 
 broken=$(awk '$1 == "chain" && $NF != "scan_out[" $2 "]"' "$chains")
 [ -z "$broken" ] || fail "chain trace: $(echo "$broken" | head -1)"
