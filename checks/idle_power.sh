@@ -34,6 +34,7 @@ echo "database: $database netlist: $netlist parasitics: ${spef:-estimated from p
 
 # The kit's flop models rest on UDPs, which Verilator does not simulate.
 models=$check_dir/models/liberty_cells.v
+mkdir -p "$(dirname "$models")"
 rm -f "$models"
 run "$log" yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $cell_liberty; write_verilog -noattr $models"
 require "$models"
