@@ -16,8 +16,12 @@ foreach {layer adjustment} $route_adjust {
 set_dont_use $synth_dont_use
 
 # repair
+# The mode holds scan_en at 0, which hides its net from repair, so it is
+# freed while repair_design buffers it.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 
 # legalize

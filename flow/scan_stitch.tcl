@@ -63,21 +63,101 @@ foreach inst [$block getInsts] {
   incr flop_count
 }
 
-# order by location
-# Each branch is walked in 40 um bands, alternating direction, and the
-# branches follow one another from north to south.
-set band [expr {40 * $dbu}]
-set order {}
-foreach branch $branch_order {
-  set rows {}
-  foreach member $members($branch) {
-    lassign $member inst x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend rows [list $inst $row $key]
+# floorplan bands
+# The macro rows that reach the east edge cut the core into bands: the spine
+# beside each such row and the free strips between the rows. Chains run
+# through the bands from south to north, so they pass a macro row only
+# inside the spine.
+set core [$block getCoreArea]
+set macro_boxes {}
+set spine_west [$core xMin]
+set spine_east [$core xMax]
+set row_spans {}
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$box xMin] == [$core xMin]} {
+    set spine_west [expr {max($spine_west, [$box xMax])}]
+  } else {
+    set spine_east [expr {min($spine_east, [$box xMin])}]
+    lappend row_spans [list [$box yMin] [$box yMax]]
   }
-  foreach member [lsort -integer -index 2 [lsort -integer -decreasing -index 1 $rows]] {
-    lappend order [lindex $member 0]
+}
+set bands {}
+set y [$core yMin]
+foreach span [lsort -integer -index 0 $row_spans] {
+  lassign $span y_low y_high
+  if {$y_low > $y} {
+    lappend bands [list $y $y_low]
+  }
+  lappend bands [list $y_low $y_high]
+  set y $y_high
+}
+if {$y < [$core yMax]} {
+  lappend bands [list $y [$core yMax]]
+}
+proc band_of {y} {
+  set index 0
+  foreach band $::bands {
+    if {$y < [lindex $band 1]} {
+      return $index
+    }
+    incr index
+  }
+  return [expr {$index - 1}]
+}
+
+# order by band
+# Within a band each clock branch is walked in 40 um rows, alternating
+# direction, from the end nearest the flop before it. A band starts with the
+# branch the band below ended on, which saves a lockup latch.
+set row_pitch [expr {40 * $dbu}]
+foreach member_branch $branch_order {
+  foreach member $members($member_branch) {
+    lassign $member inst x y
+    lappend band_members([band_of $y],$member_branch) $member
+  }
+}
+set order {}
+set x_last [expr {($spine_west + $spine_east) / 2}]
+set y_last [$core yMin]
+set last_branch {}
+for {set index 0} {$index < [llength $bands]} {incr index} {
+  lassign [lindex $bands $index] y_low y_high
+  set band_branches {}
+  foreach branch $branch_order {
+    if {[info exists band_members($index,$branch)]} {
+      lappend band_branches $branch
+    }
+  }
+  set first [lsearch -exact $band_branches $last_branch]
+  if {$first > 0} {
+    set band_branches [linsert [lreplace $band_branches $first $first] 0 $last_branch]
+  }
+  foreach branch $band_branches {
+    set rows {}
+    foreach member $band_members($index,$branch) {
+      lassign $member inst x y
+      dict lappend rows [expr {($y - $y_low) / $row_pitch}] [list $inst $x $y]
+    }
+    set row_keys [lsort -integer [dict keys $rows]]
+    if {$y_high - $y_last < $y_last - $y_low} {
+      set row_keys [lreverse $row_keys]
+    }
+    set first_row [lsort -integer -index 1 [dict get $rows [lindex $row_keys 0]]]
+    set east [expr {abs([lindex $first_row 0 1] - $x_last) <= abs([lindex $first_row end 1] - $x_last)}]
+    foreach key $row_keys {
+      set row [lsort -integer -index 1 [dict get $rows $key]]
+      if {!$east} {
+        set row [lreverse $row]
+      }
+      foreach member $row {
+        lappend order [lindex $member 0]
+        lassign $member inst x_last y_last
+      }
+      set east [expr {!$east}]
+    }
+    set last_branch $branch
   }
 }
 
@@ -107,6 +187,46 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lappend chains $members_of_chain
 }
 
+# link measure
+# A link crosses a macro row when both of its L-shaped routes run over a macro.
+proc centre_of {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc over_macro {x1 y1 x2 y2} {
+  foreach box $::macro_boxes {
+    lassign $box x_low y_low x_high y_high
+    if {max($x1, $x2) > $x_low && min($x1, $x2) < $x_high && max($y1, $y2) > $y_low && min($y1, $y2) < $y_high} {
+      return 1
+    }
+  }
+  return 0
+}
+proc crosses {x1 y1 x2 y2} {
+  expr {([over_macro $x1 $y1 $x2 $y1] || [over_macro $x2 $y1 $x2 $y2]) && ([over_macro $x1 $y1 $x1 $y2] || [over_macro $x1 $y2 $x2 $y2])}
+}
+set link_count 0
+set link_length 0
+set crossing_count 0
+set crossing_length 0
+set longest_link 0
+set longest_name {}
+proc measure_link {from to name} {
+  global link_count link_length crossing_count crossing_length longest_link longest_name dbu
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set length [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / double($dbu)}]
+  incr link_count
+  set link_length [expr {$link_length + $length}]
+  if {[crosses $x1 $y1 $x2 $y2]} {
+    incr crossing_count
+    set crossing_length [expr {$crossing_length + $length}]
+  }
+  if {$length > $longest_link} {
+    set longest_link $length
+    set longest_name $name
+  }
+}
+
 # stitch
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -132,7 +252,11 @@ foreach members_of_chain $chains {
   }
   set previous NULL
   set crossings 0
+  set point [centre_of [$scan_in_port getBBox]]
   foreach inst $members_of_chain {
+    set next_point [centre_of [$inst getBBox]]
+    measure_link $point $next_point [$inst getName]
+    set point $next_point
     if {$previous ne "NULL" && $branch_of_flop($previous) ne $branch_of_flop($inst)} {
       # lockup latch, transparent while the launching clock is low
       set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_$crossings]
@@ -176,9 +300,12 @@ foreach members_of_chain $chains {
   lassign [$previous getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  measure_link $point [centre_of [$port getBBox]] [$port getName]
 
   puts $report "chain $chain flops [llength $members_of_chain] lockup_latches $crossings first [[lindex $members_of_chain 0] getName] last [$previous getName]"
   incr chain
 }
+puts $report "links $link_count length [format %.0f $link_length] um, across a macro row $crossing_count length [format %.0f $crossing_length] um, longest [format %.0f $longest_link] um to $longest_name"
 close $report
+utl::report "scan links $link_count length [format %.0f $link_length] um, across a macro row $crossing_count length [format %.0f $crossing_length] um, longest [format %.0f $longest_link] um to $longest_name"
 utl::report "stitched $flop_count flops into $scan_chain_count chains with $latch_count lockup latches"
