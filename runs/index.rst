@@ -60,3 +60,12 @@ Each row is one run of the flow or of the sign-off command. Timing is at the slo
      - n/a
      - not recorded
      - r05_route_congestion.rst
+   * - r06, TAPS 2
+     - detailed route, food ECO
+     - -0.738 routed, +0.037 after the food ECO
+     - not recorded
+     - +0.049 after the food ECO
+     - 0
+     - 0 router violations, 1 antenna
+     - not recorded
+     - r06_route.rst

@@ -2,7 +2,7 @@
 
 Ranomafana-DERS is the dual-energy co-registration resampler of a line-scan X-ray inspection processor. It takes the high- and low-energy rows of one detector head, 1,024 16-bit pixels each, and for every belt-encoder tick produces one output line of 1,024 matched pairs on one square grid, one pair per clock. The block is one flat level, `ranomafana_ders`, in IHP SG13G2 at 115 MHz (slow corner), with nine 512x64 SRAMs, in three modes (food at 115 MHz, baggage at 80 MHz, scan shift at 25 MHz) on one placement and one clock tree.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
 ## Status
 
@@ -26,7 +26,7 @@ Sign-off so far: `signoff run --only lock,design,bench,coverage,mutants` passes,
 
 The design is not signed off. Open items:
 
-- Routing, GDS and the whole sign-off run in every mode are not done yet. The first global route overflowed, because location-ordered scan links cross the SRAM rows (runs/r05).
+- The block routes with no router violation (runs/r06), after the scan stitch was changed to keep every link out of the macro rows (runs/r05). Fill, the final database, the GDS and the whole sign-off run in every mode are not done yet. One antenna violation is left, and the fanout-split clock buffers share their nets' names, which leaves those nets without parasitics.
 - Idle power (17.1%) is over its limit and the switching phase is at its limit on the clock-tree database. The tracker's 517 ungated flops take 2.05 mW of the idle power, and the NAND that drives the clock trunk falls 56 ps slower than it rises.
 - The project's own checks have run on the placed and clock-tree databases only, not on a final layout (signoff/pending).
 - The locked size limit gives 62,000 planned cells, twice the specification's 31,000. The placed count is held here against 31,000, and no legal tap count reaches it (runs/r01).
