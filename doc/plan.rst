@@ -301,7 +301,7 @@ Idle is a line gap with every clock running, no detector beats and no output lin
 Scan
 ----
 
-Every flop but those of the two clock switches is a scan flop. Eight chains of balanced length are stitched by placement, with a lockup latch (sg13g2_dllrq_1) wherever a chain passes from one clock-tree branch to another. No chain ends on a synchronizer's first stage. The scan ports are declared in the RTL, and scan_out is tied low until stitching.
+Every flop but those of the two clock switches is a scan flop. Eight chains of balanced length are stitched after global placement, with a lockup latch (sg13g2_dllrq_1) wherever a chain passes from one clock-tree branch to another. The flops are taken band by band, serpentine inside each floorplan band, and the path passes between bands only through the spine, because a scan link across a macro row has only Metal5 and TopMetal1 to cross it on. No chain ends on a synchronizer's first stage. The scan ports are declared in the RTL, and scan_out is tied low until stitching.
 
 Timing across levels
 --------------------
