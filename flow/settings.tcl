@@ -28,8 +28,9 @@ set abc_period_ps 8696
 set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 set write_gate_cell sg13g2_slgcp_1
 set write_gate_ports GATE:CLK:GCLK
-# host-written settings and coefficients, and the FIFO storage words
-set write_gate_registers {u_regs.* u_coef_hi.* u_coef_lo.* u_fifo_hi.storage* u_fifo_lo.storage*}
+# host-written settings and coefficients, the FIFO storage words and the
+# tracker's table of line positions, written once a line
+set write_gate_registers {u_regs.* u_coef_hi.* u_coef_lo.* u_fifo_hi.storage* u_fifo_lo.storage* u_tracker.position*}
 # Groups below 8 flops keep their enable mux, which is smaller than a gate and its tree branch.
 set write_gate_min_flops 8
 

@@ -111,7 +111,10 @@ module clock_mux #(
   );
 
   // output
-  sg13g2_nand2_1 u_nand_out (
+  // The output NAND drives the clock trunk. At twice the drive its output
+  // fall, through two NMOS in series, stays close to its rise, which keeps
+  // both clock phases above half the period less the budget for the tree.
+  sg13g2_nand2_2 u_nand_out (
     .A(gated_a_n),
     .B(gated_b_n),
     .Y(clk_out)
