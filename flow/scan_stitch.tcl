@@ -162,6 +162,22 @@ for {set index 0} {$index < [llength $bands]} {incr index} {
 }
 
 # cut into chains
+# A flop without a reset has its RESET_B on a tie-high cell.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq [lindex $::tie_high 0]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc chain_end_allowed {inst} {
+  expr {![regexp {stage_1|u_sync_} [$inst getName]] && [has_reset $inst]}
+}
 set chains {}
 set start 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -169,15 +185,16 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set members_of_chain [lrange $order $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # A chain must not end on a synchronizer's first stage, so such a flop
-  # trades places with the nearest ordinary flop before it.
+  # A chain must not end on a synchronizer's first stage, and it ends on a
+  # flop with a reset, so that scan_out is known once reset is applied. The
+  # nearest such flop before the end trades places with the last one.
   set last [expr {[llength $members_of_chain] - 1}]
   set position $last
-  while {$position >= 0 && [regexp {stage_1|u_sync_} [[lindex $members_of_chain $position] getName]]} {
+  while {$position >= 0 && ![chain_end_allowed [lindex $members_of_chain $position]]} {
     incr position -1
   }
   if {$position < 0} {
-    utl::error FLW 21 "scan chain $chain holds only synchronizer first stages"
+    utl::error FLW 21 "scan chain $chain holds no flop with a reset that is not a synchronizer first stage"
   }
   if {$position != $last} {
     set ordinary [lindex $members_of_chain $position]

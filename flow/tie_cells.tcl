@@ -33,18 +33,24 @@ proc cluster_tie_cells {master_name pin_name} {
     }
     set net [[$inst findITerm $pin_name] getNet]
     if {$net ne "NULL"} {
-      set loads {}
+      # A load is placed by its pin, since an SRAM's centre lies far from the
+      # pins on its edge.
       foreach iterm [$net getITerms] {
         if {[$iterm getInst] ne $inst} {
-          lappend loads $iterm [[$iterm getInst] getBBox]
+          lassign [$iterm getAvgXY] found x y
+          if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          }
+          lappend points [list $iterm $x $y]
+          $iterm disconnect
         }
       }
       foreach bterm [$net getBTerms] {
-        lappend loads $bterm [[lindex [$bterm getBPins] 0] getBBox]
-      }
-      foreach {term box} $loads {
-        lappend points [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        $term disconnect
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend points [list $bterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        $bterm disconnect
       }
       odb::dbNet_destroy $net
     }
