@@ -66,8 +66,9 @@ foreach inst [concat [instances u_mux_ref.*] [instances u_mux_test.*] [instances
 }
 
 # trunk
-# The hand-placed buffers are of a size that the tree builder doesn't use,
-# because it skips any net that already holds one of its own buffers.
+# The hand-placed buffers on tree roots are of sizes that the tree builder
+# doesn't use (it builds with buf_8 alone), because it skips any net that
+# already holds one of its own buffers.
 set trunk_buffer sg13g2_buf_16
 set trunk_driver [[lindex [instances u_mux_test.u_nand_out] 0] findITerm Y]
 set net [$trunk_driver getNet]
@@ -76,15 +77,20 @@ set trunk {}
 for {set stage 0} {$stage <= 2} {incr stage} {
   set y [expr {$y_start + ($y_middle - 2 * $row_height - $y_start) * $stage / 2.0}]
   set x [expr {$stage == 0 ? $x_start + 4 : $x_middle}]
-  lappend trunk [sta::sta_to_db_inst [insert_buffer -buffer_cell $trunk_buffer -net [$net getName] -location [list $x $y] \
-    -buffer_name clock_trunk -net_name clock_trunk]]
+  # The first stage is a smaller buffer, because the load on the mux's
+  # output NAND sets how much slower its output falls than it rises, and
+  # that difference shortens one clock phase.
+  set cell [expr {$stage == 0 ? "sg13g2_buf_8" : $trunk_buffer}]
+  lappend trunk [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net [$net getName] -location [list $x $y] \
+    -buffer_name clock_trunk -net_name clock_trunk_net]]
 }
 
 # tree roots
 # Each branch root gets one buffer for the gates below and one for the
-# registers, so that a tree of registers can be delayed alone. Gates spread
-# over several bands of the floorplan get a buffer in each band instead: one
-# tree across the die put about 0.4 ns more ahead of them.
+# registers, so that a tree of registers can be delayed alone. Loads spread
+# over the floorplan get a buffer in each piece of each band below it: one
+# tree across the die put about 0.4 ns more ahead of the gates, and the tree
+# builder hung registers at one end of the die on branches from the other.
 proc bands {pins} {
   set points {}
   foreach pin $pins {
@@ -103,6 +109,32 @@ proc bands {pins} {
     set last $y
   }
   lappend bands $band
+}
+# Bands are cut again into pieces at most 500 um wide, so that no tree
+# spans more than a piece of one band.
+set region_width 500.0
+proc regions {pins} {
+  set found {}
+  foreach band [bands $pins] {
+    set points {}
+    foreach pin $band {
+      lappend points [list {*}[location [[ord::get_db_block] findITerm $pin]] $pin]
+    }
+    set points [lsort -real -index 0 $points]
+    set x_low [lindex $points 0 0]
+    set x_high [lindex $points end 0]
+    set count [expr {max(1, int(ceil(($x_high - $x_low) / $::region_width)))}]
+    set width [expr {($x_high - $x_low) / $count + 1e-6}]
+    set pieces {}
+    foreach point $points {
+      lassign $point x y pin
+      dict lappend pieces [expr {min($count - 1, int(($x - $x_low) / $width))}] $pin
+    }
+    foreach key [lsort -integer [dict keys $pieces]] {
+      lappend found [dict get $pieces $key]
+    }
+  }
+  return $found
 }
 proc centre {pins} {
   set x_sum 0.0
@@ -139,7 +171,7 @@ proc share_loads {driver master name {beside 0}} {
     } else {
       set place [centre $group]
     }
-    insert_buffer -buffer_cell $master -load_pins $group -location $place -buffer_name $name -net_name $name
+    insert_buffer -buffer_cell $master -load_pins $group -location $place -buffer_name $name -net_name ${name}_net
   }
   return $groups
 }
@@ -160,19 +192,31 @@ proc drive_loads {driver exclude} {
     }
   }
   lassign [location $driver] x y
+  # A clock gate's output rises more slowly than it falls under a heavy
+  # load, which shortens the high phase, so a gate drives one small buffer.
+  if {[[[$driver getInst] getMaster] getName] eq $::clock_gate} {
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -net [[$driver getNet] getName] \
+      -location [list [expr {$x + 2}] $y] -buffer_name clock_gate_out -net_name clock_gate_out_net]]
+    lappend ::trunk $buffer
+    set driver [$buffer findITerm X]
+  }
   foreach loads [list $gate_loads $other_loads] kind {gates registers} offset {4 14} {
     if {[llength $loads] == 0} {
       continue
     }
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::trunk_buffer -load_pins $loads \
-      -location [list [expr {$x + $offset}] $y] -buffer_name clock_root -net_name clock_root]]
+      -location [list [expr {$x + $offset}] $y] -buffer_name clock_root -net_name clock_root_net]]
     lappend ::trunk $buffer
-    if {$kind eq "gates" && [llength [bands $loads]] > 1} {
-      foreach band [bands $loads] {
+    set pieces [regions $loads]
+    if {[llength $pieces] > 1} {
+      foreach band $pieces {
         set band_buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::trunk_buffer -load_pins $band \
-          -location [centre $band] -buffer_name clock_band -net_name clock_band]]
+          -location [centre $band] -buffer_name clock_band -net_name clock_band_net]]
         lappend ::trunk $band_buffer
         lappend ::tree_nets [[[$band_buffer findITerm X] getNet] getName]
+        if {$kind eq "registers"} {
+          lappend ::leaf_roots [$band_buffer findITerm X]
+        }
       }
       continue
     }
@@ -234,12 +278,18 @@ foreach inst [$block getInsts] {
 # The tree builder splits the list of nets at spaces and takes braces
 # literally, so the names go in as one plain string.
 clock_tree_synthesis -clk_nets [join $tree_nets] \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-  -distance_between_buffers 400 -no_insertion_delay -apply_ndr none -dont_use_dummy_load
+  -distance_between_buffers 200 -no_insertion_delay -apply_ndr none -dont_use_dummy_load
 foreach inst $held_gates {
   $inst setPlacementStatus PLACED
 }
+
+# long tree wires
+# A tree buffer can still land far from its loads, and a buf_8 at the end of
+# 1,000 um of wire gave 0.8 ns of slew at the slow corner.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 600
 
 # fanout
 # The builder gives a small tree's first buffer up to 32 loads.
@@ -338,7 +388,7 @@ for {set round 0} {$round < 12} {incr round} {
       set driver [$block findITerm $driver_name]
       lassign [location $driver] x y
       insert_buffer -buffer_cell sg13g2_buf_4 -net [[$driver getNet] getName] -location [list [expr {$x + 2}] $y] \
-        -buffer_name clock_balance -net_name clock_balance
+        -buffer_name clock_balance -net_name clock_balance_net
       incr balance_count
       incr added
     }
