@@ -9,7 +9,7 @@ route: $(OUT)/route.odb
 eco: $(OUT)/eco.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
-views: $(OUT)/$(DESIGN)_slow.lib $(OUT)/$(DESIGN)_fast.lib
+views: $(OUT)/$(DESIGN)_slow.lib $(OUT)/$(DESIGN)_fast.lib $(MODES:%=$(OUT)/$(DESIGN)_%.sdc)
 
 # content stamps
 $(OUT)/cts.sha256: $(OUT)/placed.odb flow/cts.tcl $(BACKEND_TCL) FORCE
@@ -18,6 +18,7 @@ $(OUT)/eco.sha256: $(OUT)/route.odb flow/eco.tcl $(BACKEND_TCL) FORCE
 $(OUT)/final.sha256: $(OUT)/eco.odb flow/finish.tcl $(BACKEND_TCL) FORCE
 $(OUT)/gds.sha256: $(OUT)/final.odb flow/stream.py FORCE
 $(OUT)/view_slow.sha256 $(OUT)/view_fast.sha256: $(OUT)/final.odb flow/finish.tcl $(BACKEND_TCL) FORCE
+$(MODES:%=$(OUT)/sdc_%.sha256): $(OUT)/final.odb flow/finish.tcl $(BACKEND_TCL) FORCE
 
 # stages
 $(OUT)/cts.odb: $(OUT)/cts.sha256
@@ -48,3 +49,6 @@ $(OUT)/final.gds: $(OUT)/gds.sha256
 
 $(OUT)/$(DESIGN)_%.lib: $(OUT)/view_%.sha256
 	VIEW_CORNER=$* $(OPENROAD) flow/finish.tcl > $(OUT)/view_$*.log 2>&1 || (tail -20 $(OUT)/view_$*.log; false)
+
+$(OUT)/$(DESIGN)_%.sdc: $(OUT)/sdc_%.sha256
+	SDC_MODE=$* $(OPENROAD) flow/finish.tcl > $(OUT)/sdc_$*.log 2>&1 || (tail -20 $(OUT)/sdc_$*.log; false)

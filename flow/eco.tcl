@@ -30,9 +30,11 @@ set block [ord::get_db_block]
 read_spef $out_dir/eco.spef
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
+set slew_count [sta::max_slew_violation_count]
+set capacitance_count [sta::max_capacitance_violation_count]
 set report [open $report_dir/eco_${mode}_$corner.txt w]
-puts $report "before: setup [format %.3f [expr {$setup_slack * 1e9}]] ns, hold [format %.3f [expr {$hold_slack * 1e9}]] ns"
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+puts $report "before: setup [format %.3f [expr {$setup_slack * 1e9}]] ns, hold [format %.3f [expr {$hold_slack * 1e9}]] ns, slew $slew_count, capacitance $capacitance_count"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_count == 0 && $capacitance_count == 0} {
   puts $report "nothing to fix"
   close $report
   exit
@@ -56,6 +58,9 @@ foreach net [$block getNets] {
 
 # edit
 global_route -start_incremental
+# Extracted wires are longer than the placement estimate, so slew and load
+# are repaired again on the extracted parasitics.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use sg13g2_dlygate4sd3_1
 repair_timing -hold -hold_margin 0.03
@@ -86,7 +91,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/eco.spef
 read_spef $out_dir/eco.spef
-puts $report "after: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns, router violations $router_violations"
+puts $report "after: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns, slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count], router violations $router_violations"
 close $report
 if {$router_violations > 0} {
   utl::error FLW 60 "the ECO route left $router_violations violations, see $report_dir/eco_drc.rpt"

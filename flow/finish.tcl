@@ -20,6 +20,17 @@ if {[info exists ::env(VIEW_CORNER)]} {
   exit
 }
 
+# constraints of each mode for hand-off, with every command resolved
+if {[info exists ::env(SDC_MODE)]} {
+  read_db $out_dir/final.odb
+  read_liberty [lindex $slow_libs 0]
+  read_sram_corrected {} [lindex $slow_libs 1]
+  set ::clock_tree_built 1
+  read_mode $::env(SDC_MODE)
+  write_sdc $out_dir/${top_name}_$::env(SDC_MODE).sdc
+  exit
+}
+
 read_db $out_dir/eco.odb
 define_corners slow fast
 read_liberty -corner slow [lindex $slow_libs 0]
@@ -57,5 +68,44 @@ read_spef -corner fast $out_dir/final.spef
 set report [open $report_dir/final.txt w]
 puts $report "setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
 close $report
-report_design_area > $report_dir/final_area.txt
+tee -quiet -file $report_dir/final_area.txt {report_design_area}
+
+# SRAM input hold
+# Each SRAM input's driver, walked back through the buffers and delay cells
+# that repair put ahead of it, so that the report counts the delay cells on
+# every SRAM input path.
+set report [open $report_dir/final_sram_inputs.txt w]
+set input_count 0
+set delayed_count 0
+set delay_cell_names {}
+foreach macro [sram_instances] {
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    incr input_count
+    set chain 0
+    set net [$iterm getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set master [[$driver getInst] getMaster]
+      if {![string match sg13g2_dlygate* [$master getName]] && ![string match sg13g2_buf_* [$master getName]]} {
+        break
+      }
+      if {[string match sg13g2_dlygate* [$master getName]]} {
+        incr chain
+        dict set delay_cell_names [[$driver getInst] getName] 1
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$chain > 0} {
+      incr delayed_count
+    }
+  }
+}
+puts $report "SRAM inputs $input_count, with delay cells $delayed_count, delay cells on those paths [dict size $delay_cell_names]"
+close $report
 report_cell_usage -file $report_dir/final_cells.txt

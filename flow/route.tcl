@@ -72,7 +72,9 @@ proc route_details {} {
   detailed_route -output_drc $::report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 }
 route_details
-if {[check_antennas]} {
+# Each repair reroutes the nets it touched, and a rerouted net can break the
+# rule again, so repair and routing alternate until no violation is left.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 3
   route_details
 }
