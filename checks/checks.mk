@@ -5,9 +5,9 @@ RTL_FILES ?= $(shell grep -v '^\s*\#' $(RTL_LIST) 2>/dev/null)
 SDC_DIR ?= constraints
 
 # synth, final, rtl or a netlist path
-XCHECK_NETLIST ?= synth
+XCHECK_NETLIST ?= final
 # placed or final
-SCAN_STAGE ?= placed
+SCAN_STAGE ?= final
 # cts or final
 CLOCK_STAGE ?= final
 SDF_STAGE ?= final

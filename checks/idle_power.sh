@@ -68,6 +68,10 @@ for window in idle load; do
   rm -f "$vcd"
   run "$log" "$work/power_sim" +test=workload +dump_start_ns=${!start} +dump_end_ns=${!end} +vcd="$vcd"
   require "$vcd"
+  # The bench's real-valued variables (time stamps, phase limits) are dropped:
+  # the power reader parses every value as an integer and stops on them.
+  grep -v -e '^ *\$var real ' -e '^r' "$vcd" > "$vcd.tmp" || fail "could not filter $vcd"
+  mv "$vcd.tmp" "$vcd"
   scope=$(awk '$1 == "$scope" { path[++depth] = $3; if ($3 == "dut") { for (i = 1; i <= depth; i++) printf "%s%s", (i > 1 ? "/" : ""), path[i]; exit } }
                $1 == "$upscope" { depth-- }' "$vcd")
   [ -n "$scope" ] || fail "no dut scope in $vcd"

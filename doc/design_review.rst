@@ -65,7 +65,7 @@ The plan was reviewed against the requirements before design work started, and a
    * - DR-11
      - SRAM input hold is 1.01 to 1.38 ns at the slow corner, so every one of about 750 SRAM inputs needs about 0.8 ns of delay.
      - moderate
-     - One delay cell per SRAM input is budgeted in the channels, the SRAM clock pins have a slew limit, and useful skew stays inside the skew limit.
+     - One delay cell per SRAM input is budgeted in the channels, the SRAM clock pins keep their Liberty slew limit, and useful skew stays inside the skew limit.
      - signoff hold at the slow and fast corners in every mode, with the count of delay cells recorded
    * - DR-12
      - rst_n clears a clock switch enable asynchronously, so a reset 0.2 ns after a ref_food rising edge leaves a 0.2 ns clk_core pulse.

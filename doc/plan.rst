@@ -224,7 +224,7 @@ The clk_core insertion delay from the block pin to the flop and SRAM clock pins 
 SRAM input hold
 ---------------
 
-At the slow corner the SRAM needs 1.01 to 1.09 ns of hold on A_DIN and up to 1.38 ns on A_ADDR at large clock slew, and 0.38 to 0.42 ns at the fast corner. A launching flop gives about 0.32 ns, so each of the roughly 750 SRAM inputs needs about 0.8 ns more, one sg13g2_dlygate4sd3_1 placed in the channel, less any useful skew on the SRAM clock pins. The SRAM clock pins have a slew limit in the constraints so that these figures hold.
+At the slow corner the SRAM needs 1.01 to 1.09 ns of hold on A_DIN and up to 1.38 ns on A_ADDR at large clock slew, and 0.38 to 0.42 ns at the fast corner. A launching flop gives about 0.32 ns, so each of the roughly 750 SRAM inputs needs about 0.8 ns more, one sg13g2_dlygate4sd3_1 placed in the channel, less any useful skew on the SRAM clock pins. The SRAM clock pins keep the 1 ns slew limit of the SRAM's Liberty, which sign-off's electrical check applies, so that these figures hold. The constraints set no clock-path slew limit of their own.
 
 Resets
 ------
