@@ -106,9 +106,12 @@ ci-early: $(OUT)/global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/global.odb --out $(BUILD)/signoff/early -j $(THREADS)
 
 # every stage to GDS, then the sign-off command and the project's own checks
+# The own checks run even when the command fails, and either failure fails the target.
 signoff: $(OUT)/final.gds views
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS)
-	$(MAKE) --no-print-directory -k checks
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 -include flow/backend.mk
 include checks/checks.mk

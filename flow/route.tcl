@@ -3,6 +3,16 @@ source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] sram_views.tcl]
 
 read_db $out_dir/cts.odb
+
+# net names
+# A net that shares its name with an instance (a scan lockup latch and its
+# output) makes read_spef take the net's nodes for the instance's pins.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
 define_corners slow fast
 read_liberty -corner slow [lindex $slow_libs 0]
 read_liberty -corner fast [lindex $fast_libs 0]
