@@ -100,16 +100,16 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
 ci-early: $(OUT)/global.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/global.odb --out $(BUILD)/signoff/early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(OUT)/global.odb --out $(BUILD)/signoff/early -j $(THREADS)
 
 # every stage to GDS, then the sign-off command and the project's own checks
 # The own checks run even when the command fails, and either failure fails the target.
 signoff: $(OUT)/final.gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

@@ -1,10 +1,14 @@
 include = ["signoff/ranomafana_ders.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# make passes its build folder
+[vars]
+build = "build"
+
 [files]
-synth = "build/ranomafana_ders/synth.v"
-odb = "build/ranomafana_ders/final.odb"
-gds = "build/ranomafana_ders/final.gds"
+synth = "$build/ranomafana_ders/synth.v"
+odb = "$build/ranomafana_ders/final.odb"
+gds = "$build/ranomafana_ders/final.gds"
 
 [[mode]]
 name = "food"
