@@ -28,19 +28,22 @@ set block [ord::get_db_block]
 # Parasitics come from the stage before, which extracted after writing its
 # database, because extraction drops the router's patches.
 read_spef $out_dir/eco.spef
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-set slew_count [sta::max_slew_violation_count]
-set capacitance_count [sta::max_capacitance_violation_count]
-set report [open $report_dir/eco_${mode}_$corner.txt w]
-puts $report "before: setup [format %.3f [expr {$setup_slack * 1e9}]] ns, hold [format %.3f [expr {$hold_slack * 1e9}]] ns, slew $slew_count, capacitance $capacitance_count"
-if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_count == 0 && $capacitance_count == 0} {
-  puts $report "nothing to fix"
-  close $report
-  exit
+proc figures {} {
+  list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
 }
+proc describe {figures} {
+  lassign $figures setup hold slew capacitance
+  format "setup %.3f ns, hold %.3f ns, slew %d, capacitance %d" [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slew $capacitance
+}
+proc clean {figures} {
+  lassign $figures setup hold slew capacitance
+  expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0}
+}
+set report [open $report_dir/eco_${mode}_$corner.txt w]
+set current [figures]
+puts $report "before: [describe $current]"
 
-# connections before the edit
+# connections before an edit
 # A net whose pins or cells change or move loses its wires, and the router
 # then routes it again. Every other net keeps its wires.
 proc net_signature {net} {
@@ -50,49 +53,69 @@ proc net_signature {net} {
   }
   return [lsort $pins]
 }
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    set signature([$net getName]) [net_signature $net]
-  }
-}
 
-# edit
-global_route -start_incremental
-# Extracted wires are longer than the placement estimate, so slew and load
-# are repaired again on the extracted parasitics.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use sg13g2_dlygate4sd3_1
-repair_timing -hold -hold_margin 0.03
-detailed_placement
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![info exists signature($name)] || $signature($name) ne [net_signature $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-  }
-}
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-puts $report "rerouted nets: $touched"
-
-# route
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-set router_violations [detailed_route_num_drvs]
-check_antennas -report_file $report_dir/eco_antennas.txt
-supply_connections
-write_db $out_dir/eco_work.odb
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/eco.spef
-read_spef $out_dir/eco.spef
-puts $report "after: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns, slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count], router violations $router_violations"
-close $report
-if {$router_violations > 0} {
-  utl::error FLW 60 "the ECO route left $router_violations violations, see $report_dir/eco_drc.rpt"
+
+# rounds
+# Repair sees the new nets without parasitics, so each round is routed and
+# extracted and the next round judges what it left.
+for {set round 1} {$round <= 3 && ![clean $current]} {incr round} {
+  array unset signature
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      set signature([$net getName]) [net_signature $net]
+    }
+  }
+
+  # edit
+  # Extracted wires are longer than the placement estimate, so slew and load
+  # are repaired again before timing.
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use sg13g2_dlygate4sd3_1
+  repair_timing -hold -hold_margin 0.03
+  set_dont_use sg13g2_dlygate4sd3_1
+  detailed_placement
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![info exists signature($name)] || $signature($name) ne [net_signature $net]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+  # route
+  # Rerouted long nets can break the antenna rule again.
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  for {set antenna_round 0} {$antenna_round < 3 && [check_antennas]} {incr antenna_round} {
+    repair_antennas sg13g2_antennanp -iterations 3
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  }
+  set router_violations [detailed_route_num_drvs]
+  check_antennas -report_file $report_dir/eco_antennas.txt
+  supply_connections
+  write_db $out_dir/eco_work.odb
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/eco.spef
+  read_spef $out_dir/eco.spef
+  set current [figures]
+  puts $report "round $round: rerouted $touched nets, [describe $current], router violations $router_violations"
+  flush $report
+  if {$router_violations > 0} {
+    utl::error FLW 60 "the ECO route left $router_violations violations, see $report_dir/eco_drc.rpt"
+  }
 }
+if {[clean $current]} {
+  puts $report "clean"
+} else {
+  puts $report "left: [describe $current]"
+}
+close $report
