@@ -46,6 +46,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 check_placement -verbose
 check_stage final
+save_image -resolution 2 $report_dir/final.png
 
 # database, netlists and abstract
 write_db $out_dir/final.odb

@@ -6,29 +6,48 @@ Ranomafana-DERS is the dual-energy co-registration resampler of a line-scan X-ra
 
 ## Status
 
-| target | limit | measured | where |
-|---|---|---|---|
-| throughput | 1,024 clk_core cycles per 1,024-pair line | 1,024 | bench run test=workload, commit 544d2d8 |
-| setup, food, placed (ideal clocks) | WNS no worse than -0.43 ns | +0.534 ns | runs/r03 |
-| setup, baggage and shift, placed | no negative slack | +3.029 ns, +7.240 ns | runs/r03 |
-| hold after the clock tree, slow and fast corners | no negative slack | food and baggage +0.059 ns slow, +0.021 ns fast; shift -0.222 ns (one scan input path) | runs/r04, placement parasitics |
-| placed cells | 31,000 planned | 37,960 at TAPS 2 | runs/r01, runs/r03 |
-| starting utilization | 54% | 56.6% after placement and repair | runs/r03 |
-| coverage | 90% of lines and branches | 100% and 100% | signoff --only coverage, commit 544d2d8 |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | signoff --only mutants, commit 544d2d8 |
-| clk_core insertion delay | at most 2.7 ns | 2.614 ns food, 2.589 ns baggage (slow corner, placement parasitics) | make clock-report on the tree of runs/r04 |
-| skew within clk_core and to clk_reg | at most 0.6 ns | 0.472 ns | make clock-report on the tree of runs/r04 |
-| idle power over full load, food | at most 15% | 17.1% (6.75 mW against 39.4 mW), an estimate with placement parasitics | make idle-power on the tree of runs/r04 |
-| clk_core phase during switches | at least 4.3 ns | 4.300 ns at the slow corner with the tree's delays, at the limit (4.348 ns in RTL simulation) | make mux-phases on the tree of runs/r04 |
-| static IR drop per rail | at most 3% | not measured | |
+The design is not signed off. The figures below come from the first full pass, run r08 (commit @COMMIT@), unless the row names another run.
 
-Sign-off so far: `signoff run --only lock,design,bench,coverage,mutants` passes, `signoff run --early` passes lock, constrained, exceptions and sdc in every mode on the placed database, and `gatesim` passes every run on the synthesized netlist. The clock tree, routing, GDS and the whole sign-off run are not done yet; signoff/pending lists the project's own checks that have not passed.
+@TABLE@
 
-The design is not signed off. Open items:
+@OPEN@
 
-- The block routes with no router violation (runs/r06), after the scan stitch was changed to keep every link out of the macro rows (runs/r05). Fill, the final database, the GDS and the whole sign-off run in every mode are not done yet. One antenna violation is left, and the fanout-split clock buffers share their nets' names, which leaves those nets without parasitics.
-- Idle power (17.1%) is over its limit and the switching phase is at its limit on the clock-tree database. The tracker's 517 ungated flops take 2.05 mW of the idle power, and the NAND that drives the clock trunk falls 56 ps slower than it rises.
-- The project's own checks have run on the placed and clock-tree databases only, not on a final layout (signoff/pending).
-- The locked size limit gives 62,000 planned cells, twice the specification's 31,000. The placed count is held here against 31,000, and no legal tap count reaches it (runs/r01).
-- In RTL simulation from random register values (Verilator `+verilator+rand+reset+2`), 3 of 16 seeds fail after a single power-up reset, because a reset net that starts low gets no edge while the clock is stopped: `divider_enable` passes one extra clk_reg edge inside the reset, and the tracker can add a random TICK_RATE for the two cycles before the register file leaves reset. The hardware resets on level, and the gate-level runs from random starts pass (signoff gatesim on the synthesized netlist). The bench as signoff runs it passes.
-- Three mutants survive (28 of 30 and 19 of 20 caught, above the bars): an inverted clear qualifier in the STATUS write-1-to-clear (register_file.sv), which only differs when an event falls in the first of the two clk_core cycles of a clk_reg write and can't be aimed from the ports, and missing resets on `u_tracker.start` and `u_mapper.column_probe`, which are reloaded before anything reads them. One more, the reset term of the write gate's enable, is set aside by the tool as a power-saving enable.
+RTL freeze: the RTL is frozen at commit fb9627c. From then on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
+
+## Tools
+
+| tool | used for |
+|---|---|
+| `signoff` (1.6) | the project's sign-off: every check of function, logic, layout, decks and timing |
+| Yosys with its built-in `read_slang` | synthesis |
+| OpenROAD | floorplan to GDS-ready database, extraction, timing views |
+| KLayout Python module (`$PYTHON_EXE`) | GDS streaming and the TopMetal2 check |
+| Icarus Verilog, Verilator | the scan-flush, reset and clock-switch simulations, and the power activity run |
+| Python 3, Tcl, GNU make | the model, the case generator and the build |
+
+The kit is IHP SG13G2 as installed under `$PDK_ROOT` and `$FLOW_HOME/platforms/ihp-sg13g2`. Nothing of the kit is copied into the repository.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan and scan target check, and `signoff run --early` on that database (about 8 minutes) |
+| `make signoff` | every stage from a clean checkout to GDS and views, the whole `signoff run`, then the project's own checks; it fails if either fails |
+| `make synth floorplan scan pdn global place cts route eco final gds views` | one stage and those before it; each stage reruns only when the content of its inputs changes |
+| `make checks` | the own checks on the final layout: `reset-xcheck`, `scan-flush`, `clock-report`, `idle-power`, `mux-phases`, `tm2-check` |
+| `python3 model/make_cases.py` | regenerates the bench's cases in tests/cases from the reference model |
+
+`THREADS` (default 8) pins the thread count of every tool, and `BUILD` (default build) names the build folder. `make views` writes the hand-off set into the build folder: final.gds, the abstract LEF, Liberty for the slow and fast corners, final.v, final.spef and one SDC a mode.
+
+## Contents
+
+| folder | holds |
+|---|---|
+| rtl/ | the RTL, one module per file |
+| tb/, model/, tests/ | the self-checking testbench, the reference model and its generated cases |
+| constraints/ | the SDC of each mode and their common part |
+| flow/ | the stage scripts and settings |
+| checks/ | the project's own checks for what the sign-off command does not measure |
+| signoff/ | the sign-off configuration, the locked limits and the open items (pending) |
+| doc/ | the plan, the interface specification, the design review and the integration notes |
+| runs/ | the table of runs, a record of each run that decided something, and report excerpts |
