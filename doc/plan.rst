@@ -221,6 +221,8 @@ Clock tree budget
 
 The clk_core insertion delay from the block pin to the flop and SRAM clock pins may be at most 2.7 ns at the slow corner in both functional modes. It is shared as about 0.5 ns for the two switches, 0.4 ns for the trunk up the spine, 0.3 ns for the root gate and 1.3 ns for the tree below it, and the tree is built for 2.4 ns to keep 0.3 ns in hand. Skew within clk_core, and between clk_core and clk_reg sinks, may be at most 0.6 ns. Any useful skew given to the SRAM clock pins to ease their input hold stays inside that limit. The kit's fanout limit of 8 holds on the tree too, so the leaf clusters have at most eight sinks.
 
+Below each root gate, and below the free branch, the registers are cut into pieces no wider than 500 um inside each floorplan band, and each piece gets its own buffer and tree. One tree over the die hung registers at one edge on branches from the other, 1,400 um long. Each clock gate drives a buf_4 first, because an slgcp_1 into a large buffer rises more slowly than it falls and takes that difference from the high phase. Trees whose mean latency is more than 0.1 ns under the 2.4 ns aim get buffers at their roots. Every register and SRAM clock pin is held to 150 ps of slew at the typical corner, which the ECO enforces by upsizing tree buffers.
+
 SRAM input hold
 ---------------
 
@@ -301,9 +303,14 @@ Idle is a line gap with every clock running, no detector beats and no output lin
 Scan
 ----
 
-Every flop but those of the two clock switches is a scan flop. Eight chains of balanced length are stitched after global placement, with a lockup latch (sg13g2_dllrq_1) wherever a chain passes from one clock-tree branch to another. The flops are taken band by band, serpentine inside each floorplan band, and the path passes between bands only through the spine, because a scan link across a macro row has only Metal5 and TopMetal1 to cross it on. No chain ends on a synchronizer's first stage. The scan ports are declared in the RTL, and scan_out is tied low until stitching.
+Every flop but those of the two clock switches is a scan flop. Eight chains of balanced length are stitched after global placement, with a lockup latch (sg13g2_dllrq_1) wherever a chain passes from one clock-tree branch to another. The flops are taken band by band, serpentine inside each floorplan band, and the path passes between bands only through the spine, because a scan link across a macro row has only Metal5 and TopMetal1 to cross it on. Each chain ends on a flop with a reset, and never on a synchronizer's first stage, so that scan_out is known once reset is applied. The scan ports are declared in the RTL, and scan_out is tied low until stitching.
 
 Timing across levels
 --------------------
 
 The block is one flat level with no hardened partitions, so there is no flat timing across a hierarchy to check. Sign-off times the whole layout at once.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fb9627c, after the clock switch's output NAND was doubled in drive and the tracker's position table was put behind write-enable gates, both for figures of the first full layout pass. From then on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.

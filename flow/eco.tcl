@@ -7,6 +7,10 @@ source [file join [file dirname [info script]] sram_views.tcl]
 # a time, doesn't see. The stage runs once for each corner on its own output.
 set corner $::env(CORNER)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "food"}]
+# Sign-off also times the typical corner and judges clock slew there.
+set typ_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $platform_dir/lib/${sram_name}_typ_1p20V_25C.lib]
 read_db $out_dir/eco_work.odb
 read_liberty [lindex [set ${corner}_libs] 0]
 read_sram_corrected {} [lindex [set ${corner}_libs] 1]
@@ -31,13 +35,37 @@ read_spef $out_dir/eco.spef
 proc figures {} {
   list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
 }
+# clock slew
+# Sign-off holds every register and SRAM clock pin to 150 ps at the typical
+# corner. At that corner the tree buffers that drive a slower pin are
+# upsized, and the figures count them.
+set clock_slew_limit [expr {$corner eq "typ" ? 0.14 : 1.0}]
+set larger_buffer {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+proc slow_clock_drivers {} {
+  set drivers {}
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $::clock_slew_limit} {
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] 1
+      }
+    }
+  }
+  dict keys $drivers
+}
+proc figures {} {
+  list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [llength [slow_clock_drivers]]
+}
 proc describe {figures} {
-  lassign $figures setup hold slew capacitance
-  format "setup %.3f ns, hold %.3f ns, slew %d, capacitance %d" [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slew $capacitance
+  lassign $figures setup hold slew capacitance clock
+  format "setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, clock drivers over %.2f ns %d" \
+    [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slew $capacitance $::clock_slew_limit $clock
 }
 proc clean {figures} {
-  lassign $figures setup hold slew capacitance
-  expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0}
+  lassign $figures setup hold slew capacitance clock
+  expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $clock == 0}
 }
 set report [open $report_dir/eco_${mode}_$corner.txt w]
 set current [figures]
@@ -71,6 +99,13 @@ for {set round 1} {$round <= 3 && ![clean $current]} {incr round} {
   # Extracted wires are longer than the placement estimate, so slew and load
   # are repaired again before timing.
   global_route -start_incremental
+  foreach name [slow_clock_drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $larger_buffer $master]} {
+      replace_cell $name [dict get $larger_buffer $master]
+    }
+  }
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use sg13g2_dlygate4sd3_1
