@@ -97,7 +97,10 @@ for {set round 1} {$round <= 3 && ![clean $current]} {incr round} {
 
   # edit
   # Extracted wires are longer than the placement estimate, so slew and load
-  # are repaired again before timing.
+  # are repaired again before timing. The margins are wider than at
+  # placement, because repair estimates the nets it touches from global
+  # routing, and sign-off's slow corner takes 1.12 times the extracted
+  # capacitance.
   global_route -start_incremental
   foreach name [slow_clock_drivers] {
     set inst [$block findInst $name]
@@ -106,7 +109,7 @@ for {set round 1} {$round <= 3 && ![clean $current]} {incr round} {
       replace_cell $name [dict get $larger_buffer $master]
     }
   }
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_design -slew_margin 30 -cap_margin 35
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use sg13g2_dlygate4sd3_1
   repair_timing -hold -hold_margin 0.03
