@@ -86,8 +86,9 @@ define_process_corner -ext_model_index 0 X
 
 # rounds
 # Repair sees the new nets without parasitics, so each round is routed and
-# extracted and the next round judges what it left.
-for {set round 1} {$round <= 3 && ![clean $current]} {incr round} {
+# extracted and the next round judges what it left. Antenna repair waits for
+# the final stage, since each of its rounds costs a detailed route.
+for {set round 1} {$round <= 2 && ![clean $current]} {incr round} {
   array unset signature
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -112,7 +113,9 @@ for {set round 1} {$round <= 3 && ![clean $current]} {incr round} {
   repair_design -slew_margin 30 -cap_margin 35
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use sg13g2_dlygate4sd3_1
-  repair_timing -hold -hold_margin 0.03
+  # The hold margin covers what the new buffers' own wires add once routed,
+  # so that one round mostly suffices.
+  repair_timing -hold -hold_margin 0.08
   set_dont_use sg13g2_dlygate4sd3_1
   detailed_placement
   set touched 0
@@ -131,14 +134,8 @@ for {set round 1} {$round <= 3 && ![clean $current]} {incr round} {
   global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
   # route
-  # Rerouted long nets can break the antenna rule again.
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-  for {set antenna_round 0} {$antenna_round < 3 && [check_antennas]} {incr antenna_round} {
-    repair_antennas sg13g2_antennanp -iterations 3
-    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-  }
   set router_violations [detailed_route_num_drvs]
-  check_antennas -report_file $report_dir/eco_antennas.txt
   supply_connections
   write_db $out_dir/eco_work.odb
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

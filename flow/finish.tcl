@@ -40,6 +40,19 @@ read_sram_corrected fast [lindex $fast_libs 1]
 set ::clock_tree_built 1
 read_mode food
 
+# antennas
+# The ECO's reroutes can break the rule again, and the diodes need free
+# sites, so this comes ahead of the fill.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 3
+  detailed_route -output_drc $report_dir/final_drc.rpt -verbose 1
+  if {[detailed_route_num_drvs] > 0} {
+    utl::error FLW 70 "routing after antenna repair left [detailed_route_num_drvs] violations, see $report_dir/final_drc.rpt"
+  }
+}
+check_antennas -report_file $report_dir/final_antennas.txt
+
 # fill
 # Plain fill cells only: the kit's decap cells break its rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
