@@ -102,15 +102,23 @@ for {set round 1} {$round <= 2 && ![clean $current]} {incr round} {
   # placement, because repair estimates the nets it touches from global
   # routing, and sign-off's slow corner takes 1.12 times the extracted
   # capacitance.
-  global_route -start_incremental
-  foreach name [slow_clock_drivers] {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $larger_buffer $master]} {
-      replace_cell $name [dict get $larger_buffer $master]
+  # A second incremental global route in one session can fail to rebuild a
+  # net's tree (RSZ-0074); the round is then given up, and the database keeps
+  # the round before, which is already written.
+  if {[catch {
+    global_route -start_incremental
+    foreach name [slow_clock_drivers] {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $larger_buffer $master]} {
+        replace_cell $name [dict get $larger_buffer $master]
+      }
     }
+    repair_design -slew_margin 30 -cap_margin 35
+  } message]} {
+    puts $report "round $round given up: $message"
+    break
   }
-  repair_design -slew_margin 30 -cap_margin 35
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use sg13g2_dlygate4sd3_1
   # The hold margin covers what the new buffers' own wires add once routed,
