@@ -102,3 +102,5 @@ The plan was reviewed against the requirements before design work started, and a
      - moderate
      - Every tick advances the belt position. One tick is queued with its own selection, and a further one sets MISSED_LINE and produces no line.
      - ``test=errors``, ``test=review``
+
+The findings that needed a layout run were judged on the first full pass (run r09). DR-8: clk_core insertion delay 2.613 ns at the slow corner and skew 0.432 ns (``make clock-report``), and the gating setup and hold checks pass in the sign-off run. DR-9: static drop 0.11% on each rail with sources at the stated crossings. DR-10 and DR-12: the shortest clk_core phase during switches is 4.308 ns at the slow corner and 4.330 ns at the fast one (``make mux-phases``). DR-11: hold passes in every mode at the slow, typical and fast corners, with 464 delay cells on SRAM input paths.

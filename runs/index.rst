@@ -69,3 +69,30 @@ Each row is one run of the flow or of the sign-off command. Timing is at the slo
      - 0 router violations, 1 antenna
      - not recorded
      - r06_route.rst
+   * - r07, sign-off of the r06 layout and tree rebuilds
+     - whole sign-off (r06 database without its ECO); clock tree (four trees)
+     - -0.801 (sign-off, food slow)
+     - -1.354 (5 endpoints)
+     - -0.345 (134 endpoints)
+     - n/a
+     - 0 (drc), 1 antenna
+     - not recorded
+     - r07_signoff_trial_and_tree.rst
+   * - r08, new synthesis
+     - ECO, stopped on a script edit
+     - +0.374 (food slow, after one ECO round)
+     - 0
+     - -0.112
+     - 0
+     - 0 router violations
+     - not recorded
+     - r08_first_tree_eco.rst
+   * - r09, first full pass
+     - GDS, whole sign-off, own checks
+     - +0.285 (sign-off, food slow; baggage +2.563, shift +7.222)
+     - 0
+     - +0.017 (fast)
+     - 0
+     - 0 router violations, 0 antenna
+     - 781,758 cell area in the final database (sign-off figure)
+     - r09_first_full_pass.rst
