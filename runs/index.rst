@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off command. Timing is at the slow corner in food mode unless the row says otherwise, and before the clock tree it uses ideal clocks and placement parasitics. Records of the runs that decided something are beside this file.
+Each row is one run of the flow or of the sign-off command. Timing is at the slow corner in food mode unless the row says otherwise, and before the clock tree it uses ideal clocks and placement parasitics. Records of the runs that decided something are beside this file, and signoff.csv holds the main figures of the last whole sign-off run, written by ``signoff run --record`` (run r09).
 
 .. list-table::
    :header-rows: 1

@@ -55,7 +55,11 @@ The run's last line::
 
     SIGNOFF FAIL ranomafana_ders (not signed off): 26 passed; failed: crossings, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-The verdict is FAIL rather than OPEN because the three misses were entered in signoff/pending after the run had started; a run of those three checks alone with the new rows is recorded below. Its figures: 41,864 placed cells, 781,758 um2 of cell area, 2.625 m of wire, 56.4 mW in the workload window, setup slack +0.285 ns and hold slack +0.017 ns over every mode and corner, and the figures written to runs/signoff.csv. Timing passed in every mode at the slow, typical and fast corners, with extracted parasitics, along with parasitics, corners, antenna, routing, LVS, power, IR drop, gate-level simulation of the final netlist, equivalence and the RTL match. What failed:
+The verdict is FAIL rather than OPEN because the three misses were entered in signoff/pending after the run had started; a run of those three checks alone with the new rows (``--only crossings,clocks,electrical`` on the same database) ends::
+
+    SIGNOFF PARTIAL ranomafana_ders (not signed off): 0 passed; open: crossings, clocks, electrical; ...
+
+so every miss is on the pending list. The whole run's figures are 41,864 placed cells, 781,758 um2 of cell area, 2.625 m of wire, 56.4 mW in the workload window, setup slack +0.285 ns and hold slack +0.017 ns over every mode and corner, and the figures written to runs/signoff.csv. Timing passed in every mode at the slow, typical and fast corners, with extracted parasitics, along with parasitics, corners, antenna, routing, LVS, power, IR drop, gate-level simulation of the final netlist, equivalence and the RTL match. What failed:
 
 .. code-block:: text
 
