@@ -59,7 +59,7 @@ The verdict is FAIL rather than OPEN because the three misses were entered in si
 
     SIGNOFF PARTIAL ranomafana_ders (not signed off): 0 passed; open: crossings, clocks, electrical; ...
 
-so every miss is on the pending list. The whole run's figures are 41,864 placed cells, 781,758 um2 of cell area, 2.625 m of wire, 56.4 mW in the workload window, setup slack +0.285 ns and hold slack +0.017 ns over every mode and corner, and the figures written to runs/signoff.csv. Timing passed in every mode at the slow, typical and fast corners, with extracted parasitics, along with parasitics, corners, antenna, routing, LVS, power, IR drop, gate-level simulation of the final netlist, equivalence and the RTL match. What failed:
+so every miss is on the pending list. The whole run's figures are 41,864 placed cells, 781,758 um2 of cell area, 2.625 m of wire, 56.4 mW in the workload window, setup slack +0.285 ns and hold slack +0.017 ns over every mode and corner; runs/signoff.csv holds them. Timing passed in every mode at the slow, typical and fast corners, with extracted parasitics, along with parasitics, corners, antenna, routing, LVS, power, IR drop, gate-level simulation of the final netlist, equivalence and the RTL match. What failed:
 
 .. code-block:: text
 
