@@ -221,7 +221,7 @@ Clock tree budget
 
 The clk_core insertion delay from the block pin to the flop and SRAM clock pins may be at most 2.7 ns at the slow corner in both functional modes. It is shared as about 0.5 ns for the two switches, 0.4 ns for the trunk up the spine, 0.3 ns for the root gate and 1.3 ns for the tree below it, and the tree is built for 2.4 ns to keep 0.3 ns in hand. Skew within clk_core, and between clk_core and clk_reg sinks, may be at most 0.6 ns. Any useful skew given to the SRAM clock pins to ease their input hold stays inside that limit. The kit's fanout limit of 8 holds on the tree too, so the leaf clusters have at most eight sinks.
 
-Below each root gate, and below the free branch, the registers are cut into pieces no wider than 500 um inside each floorplan band, and each piece gets its own buffer and tree. One tree over the die hung registers at one edge on branches from the other, 1,400 um long. Each clock gate drives a buf_4 first, because an slgcp_1 into a large buffer rises more slowly than it falls and takes that difference from the high phase. Trees whose mean latency is more than 0.1 ns under the 2.4 ns aim get buffers at their roots. Every register and SRAM clock pin is held to 150 ps of slew at the typical corner, which the ECO enforces by upsizing tree buffers.
+Below each root gate, and below the free branch, the registers are cut into pieces no wider than 500 um inside each floorplan band, and each piece gets its own buffer and tree. One tree over the die hung registers at one edge on branches from the other, 1,400 um long. Each clock gate drives a buf_4 first, because an slgcp_1 into a large buffer rises more slowly than it falls and takes that difference from the high phase. Trees whose mean latency is more than 0.1 ns under the 2.4 ns aim get buffers at their roots. Every register and SRAM clock pin is held to 150 ps of slew at the typical corner, which the ECO enforces by upsizing tree buffers, and where a buf_16 still gives a slow pin, by a buf_8 at the centre of its slow pins.
 
 SRAM input hold
 ---------------
@@ -303,7 +303,12 @@ Idle is a line gap with every clock running, no detector beats and no output lin
 Scan
 ----
 
-Every flop but those of the two clock switches is a scan flop. Eight chains of balanced length are stitched after global placement, with a lockup latch (sg13g2_dllrq_1) wherever a chain passes from one clock-tree branch to another. The flops are taken band by band, serpentine inside each floorplan band, and the path passes between bands only through the spine, because a scan link across a macro row has only Metal5 and TopMetal1 to cross it on. Each chain ends on a flop with a reset, and never on a synchronizer's first stage, so that scan_out is known once reset is applied. The scan ports are declared in the RTL, and scan_out is tied low until stitching.
+Every flop but those of the two clock switches is a scan flop. Eight chains of balanced length are stitched after global placement, with a lockup latch (sg13g2_dllrq_1) wherever a chain passes from one clock-tree branch to another. The flops are taken band by band, serpentine inside each floorplan band, and the path passes between bands only through the spine, because a scan link across a macro row has only Metal5 and TopMetal1 to cross it on. Each chain ends on a flop with a reset, so that scan_out is known once reset is applied. A synchronizer's first stage must feed its second stage alone, so no chain ends on one and no lockup latch follows one. First stages are found by structure, since synthesis names flops after nets: a flop whose D comes, through buffers and inverters only, from one of the constraints' asynchronous inputs, from a flop of another clock, or from a tie cell (a reset synchronizer). The scan ports are declared in the RTL, and scan_out is tied low until stitching.
+
+Ports and electrical limits
+---------------------------
+
+Every input that switches has a buffer beside its pin, inserted after global placement; the clock inputs enter the tree at the clock muxes, and test_mode holds one value in every mode. Tie cells serve at most eight loads, and at most four SRAM pins, since a tie cell drives weakly and the SRAM's input slew limit at the fast corner is 0.38 ns. After each routed ECO round, and again after antenna repair, every signal net whose extracted slew or load comes within 15% of its limit gets a buffer beside its driver. repair_design judges nets by their global route, and a net that the detailed router sends round a detour can pass there and fail once extracted. The margin covers the slow corner's parasitics, which read about 12% above the flow's extraction.
 
 Timing across levels
 --------------------

@@ -14,7 +14,7 @@ views: $(OUT)/$(DESIGN)_slow.lib $(OUT)/$(DESIGN)_fast.lib $(MODES:%=$(OUT)/$(DE
 # content stamps
 $(OUT)/cts.sha256: $(OUT)/placed.odb flow/cts.tcl $(BACKEND_TCL) FORCE
 $(OUT)/route.sha256: $(OUT)/cts.odb flow/route.tcl $(BACKEND_TCL) FORCE
-$(OUT)/eco.sha256: $(OUT)/route.odb flow/eco.tcl flow/backend.mk $(BACKEND_TCL) FORCE
+$(OUT)/eco.sha256: $(OUT)/route.odb flow/eco.tcl flow/limits.tcl flow/electrical.tcl flow/backend.mk $(BACKEND_TCL) FORCE
 $(OUT)/final.sha256: $(OUT)/eco.odb flow/finish.tcl $(BACKEND_TCL) FORCE
 $(OUT)/gds.sha256: $(OUT)/final.odb flow/stream.py FORCE
 $(OUT)/view_slow.sha256 $(OUT)/view_fast.sha256: $(OUT)/final.odb flow/finish.tcl $(BACKEND_TCL) FORCE
@@ -30,7 +30,9 @@ $(OUT)/route.odb: $(OUT)/route.sha256
 # The ECO starts from a copy of the routed database and edits it in place,
 # once for each corner in food and in shift, whose scan inputs food leaves
 # untimed, and leaves it as it is where nothing fails. The typical corner
-# goes first, since its clock buffers change the tree.
+# goes first, since its clock buffers change the tree. A last session repairs
+# antennas and buffers the nets that the diodes bring near a slew or load
+# limit.
 ECO_SESSIONS := food:typ food:slow food:fast shift:slow shift:fast
 $(OUT)/eco.odb: $(OUT)/eco.sha256
 	cp $(OUT)/route.odb $(OUT)/eco_work.odb
@@ -39,6 +41,7 @@ $(OUT)/eco.odb: $(OUT)/eco.sha256
 	  mode=$${session%:*}; corner=$${session#*:}; \
 	  MODE=$$mode CORNER=$$corner $(OPENROAD) flow/eco.tcl > $(OUT)/eco_$${mode}_$$corner.log 2>&1 || { tail -20 $(OUT)/eco_$${mode}_$$corner.log; exit 1; }; \
 	done
+	$(OPENROAD) flow/limits.tcl > $(OUT)/eco_limits.log 2>&1 || (tail -20 $(OUT)/eco_limits.log; false)
 	mv $(OUT)/eco_work.odb $@
 
 $(OUT)/final.odb: $(OUT)/final.sha256

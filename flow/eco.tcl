@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] sram_views.tcl]
+source [file join [file dirname [info script]] electrical.tcl]
 
 # One corner a session: with both loaded, the generated clocks' latencies mix
 # the corners, and repair then chases hold misses that sign-off, one corner at
@@ -32,55 +33,65 @@ set block [ord::get_db_block]
 # Parasitics come from the stage before, which extracted after writing its
 # database, because extraction drops the router's patches.
 read_spef $out_dir/eco.spef
-proc figures {} {
-  list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
-}
 # clock slew
 # Sign-off holds every register and SRAM clock pin to 150 ps at the typical
 # corner. At that corner the tree buffers that drive a slower pin are
-# upsized, and the figures count them.
+# upsized. A buf_16 that still gives a slow pin has its slow pins split off
+# to a buf_8 at their centre: in run r09 four buf_16 drove pins 300 to 400 um
+# away at up to 209.5 ps. The figures count the drivers.
 set clock_slew_limit [expr {$corner eq "typ" ? 0.14 : 1.0}]
 set larger_buffer {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-proc slow_clock_drivers {} {
-  set drivers {}
+proc slow_clock_pins {} {
+  set nets {}
   foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew > $::clock_slew_limit} {
-      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-      if {$driver ne "NULL"} {
-        dict set drivers [[$driver getInst] getName] 1
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[$iterm getNet] getFirstOutput] ne "NULL"} {
+        dict lappend nets [[$iterm getNet] getName] [$iterm getName]
       }
     }
   }
+  return $nets
+}
+proc slow_clock_drivers {} {
+  set drivers {}
+  foreach net_name [dict keys [slow_clock_pins]] {
+    dict set drivers [[[[ord::get_db_block] findNet $net_name] getFirstOutput] getInst] 1
+  }
   dict keys $drivers
 }
+proc split_clock_loads {pins name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[$block findITerm $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / double($dbu) / [llength $pins]}]
+    set y [expr {$y + $pin_y / double($dbu) / [llength $pins]}]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] -buffer_name $name -net_name ${name}_net
+}
+# The nets near a slew or load limit are kept by name, since repair can
+# remove a net.
 proc figures {} {
+  set ::near_names [lmap net [near_limit_nets $::report_dir/eco_limits_${::mode}_$::corner.txt] {$net getName}]
   list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [llength [slow_clock_drivers]]
+    [llength [slow_clock_drivers]] [llength $::near_names]
 }
 proc describe {figures} {
-  lassign $figures setup hold slew capacitance clock
-  format "setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, clock drivers over %.2f ns %d" \
-    [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slew $capacitance $::clock_slew_limit $clock
+  lassign $figures setup hold slew capacitance clock near
+  format "setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, clock drivers over %.2f ns %d, nets within %d%% of a slew or load limit %d" \
+    [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slew $capacitance $::clock_slew_limit $clock $::near_limit_pct $near
 }
 proc clean {figures} {
-  lassign $figures setup hold slew capacitance clock
-  expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $clock == 0}
+  lassign $figures setup hold slew capacitance clock near
+  expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $clock == 0 && $near == 0}
 }
 set report [open $report_dir/eco_${mode}_$corner.txt w]
 set current [figures]
 puts $report "before: [describe $current]"
-
-# connections before an edit
-# A net whose pins or cells change or move loses its wires, and the router
-# then routes it again. Every other net keeps its wires.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [$iterm getName] [[$iterm getInst] getLocation] [[$iterm getInst] getOrient]
-  }
-  return [lsort $pins]
-}
 
 define_process_corner -ext_model_index 0 X
 
@@ -89,12 +100,7 @@ define_process_corner -ext_model_index 0 X
 # extracted and the next round judges what it left. Antenna repair waits for
 # the final stage, since each of its rounds costs a detailed route.
 for {set round 1} {$round <= 2 && ![clean $current]} {incr round} {
-  array unset signature
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      set signature([$net getName]) [net_signature $net]
-    }
-  }
+  set signatures [net_signatures]
 
   # edit
   # Extracted wires are longer than the placement estimate, so slew and load
@@ -107,13 +113,25 @@ for {set round 1} {$round <= 2 && ![clean $current]} {incr round} {
   # the round before, which is already written.
   if {[catch {
     global_route -start_incremental
-    foreach name [slow_clock_drivers] {
-      set inst [$block findInst $name]
+    set split 0
+    dict for {net_name pins} [slow_clock_pins] {
+      set inst [[[$block findNet $net_name] getFirstOutput] getInst]
       set master [[$inst getMaster] getName]
       if {[dict exists $larger_buffer $master]} {
-        replace_cell $name [dict get $larger_buffer $master]
+        replace_cell [$inst getName] [dict get $larger_buffer $master]
+      } elseif {$master eq "sg13g2_buf_16"} {
+        split_clock_loads $pins eco_clock_${round}_$split
+        incr split
       }
     }
+    set near_nets {}
+    foreach name $near_names {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        lappend near_nets $net
+      }
+    }
+    buffer_near_limit_nets $near_nets eco_${mode}_${corner}_${round}_limit
     repair_design -slew_margin 30 -cap_margin 35
   } message]} {
     puts $report "round $round given up: $message"
@@ -126,19 +144,7 @@ for {set round 1} {$round <= 2 && ![clean $current]} {incr round} {
   repair_timing -hold -hold_margin 0.08
   set_dont_use sg13g2_dlygate4sd3_1
   detailed_placement
-  set touched 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {![info exists signature($name)] || $signature($name) ne [net_signature $net]} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr touched
-    }
-  }
+  set touched [destroy_changed_wires $signatures]
   global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
   # route

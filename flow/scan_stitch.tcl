@@ -175,8 +175,60 @@ proc has_reset {inst} {
   }
   return 1
 }
+# A synchronizer's first stage must feed its second stage alone, so no chain
+# ends on one and no lockup latch follows one. A first stage is found by
+# structure, since flops are named after nets: its D comes, through buffers
+# and inverters only, from an asynchronous input, from a flop of another
+# clock, or from a tie cell (a reset synchronizer, whose reset is the
+# crossing).
+# The asynchronous inputs are the constraints' own list, which the mode's
+# SDC leaves in asynchronous_inputs.
+if {![info exists asynchronous_inputs] || [llength $asynchronous_inputs] == 0} {
+  utl::error FLW 23 "the constraints name no asynchronous inputs"
+}
+set asynchronous_names [lmap port $asynchronous_inputs {get_full_name $port}]
+proc clock_root {inst} {
+  set branch $::branch_of_flop($inst)
+  if {$branch eq "clk_core" || [string match u_gate_* $branch]} {
+    return clk_core
+  }
+  return $branch
+}
+proc first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in $::asynchronous_names} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {$master in [list [lindex $::tie_high 0] [lindex $::tie_low 0]]} {
+      return 1
+    }
+    if {[info exists ::branch_of_flop($source)]} {
+      return [expr {[clock_root $source] ne [clock_root $inst]}]
+    }
+    set inputs {}
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
 proc chain_end_allowed {inst} {
-  expr {![regexp {stage_1|u_sync_} [$inst getName]] && [has_reset $inst]}
+  expr {![first_stage $inst] && [has_reset $inst]}
 }
 set chains {}
 set start 0
@@ -200,6 +252,27 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set ordinary [lindex $members_of_chain $position]
     lset members_of_chain $position [lindex $members_of_chain $last]
     lset members_of_chain $last $ordinary
+  }
+
+  # A lockup latch follows the last flop of a clock branch, so that flop
+  # must not be a first stage either: it trades places with the nearest
+  # flop before it on the same branch that is not one.
+  for {set position 0} {$position < $last} {incr position} {
+    set inst [lindex $members_of_chain $position]
+    set next [lindex $members_of_chain [expr {$position + 1}]]
+    if {$branch_of_flop($inst) eq $branch_of_flop($next) || ![first_stage $inst]} {
+      continue
+    }
+    set other [expr {$position - 1}]
+    while {$other >= 0 && $branch_of_flop([lindex $members_of_chain $other]) eq $branch_of_flop($inst) \
+             && [first_stage [lindex $members_of_chain $other]]} {
+      incr other -1
+    }
+    if {$other < 0 || $branch_of_flop([lindex $members_of_chain $other]) ne $branch_of_flop($inst)} {
+      utl::error FLW 22 "scan chain $chain: [$inst getName] ends a clock branch and no flop before it on that branch can take its place"
+    }
+    lset members_of_chain $position [lindex $members_of_chain $other]
+    lset members_of_chain $other $inst
   }
   lappend chains $members_of_chain
 }
@@ -322,6 +395,13 @@ foreach members_of_chain $chains {
   puts $report "chain $chain flops [llength $members_of_chain] lockup_latches $crossings first [[lindex $members_of_chain 0] getName] last [$previous getName]"
   incr chain
 }
+set first_stages {}
+foreach inst $order {
+  if {[first_stage $inst]} {
+    lappend first_stages [$inst getName]
+  }
+}
+puts $report "synchronizer first stages [llength $first_stages], none before a lockup latch or at a chain end: [lsort $first_stages]"
 puts $report "links $link_count length [format %.0f $link_length] um, across a macro row $crossing_count length [format %.0f $crossing_length] um, longest [format %.0f $longest_link] um to $longest_name"
 close $report
 utl::report "scan links $link_count length [format %.0f $link_length] um, across a macro row $crossing_count length [format %.0f $crossing_length] um, longest [format %.0f $longest_link] um to $longest_name"

@@ -90,6 +90,10 @@ set rail_width 0.44
 # placement
 # 0.60 spreads the 54% logic evenly and leaves room for the hold buffers at the SRAM inputs
 set place_density 0.60
+# inputs left without a port buffer: the clocks enter the tree at the clock
+# muxes, and test_mode holds one value in every mode
+set unbuffered_inputs {ref_food ref_bag clk_det tck test_mode}
+set port_buffer sg13g2_buf_2
 set setup_margin 0.0
 set slew_margin 20
 set cap_margin 20

@@ -2,15 +2,18 @@
 # repair_tie_fanout would give every load a tie cell of its own. Instead the
 # loads of all tie nets are split by location into clusters of at most the
 # Liberty's default_max_fanout of 8, and each cluster gets one new tie cell at
-# its centre.
+# its centre. SRAM pins take clusters of at most 4: a tie cell drives weakly,
+# and at fanout 8 four SRAM bit-mask pins slewed 0.403 ns at the fast corner
+# against the SRAM's 0.38 ns limit (run r09).
 set tie_fanout 8
+set sram_tie_fanout 4
 
-proc tie_clusters {points} {
+proc tie_clusters {points fanout} {
   set size [llength $points]
-  if {$size <= $::tie_fanout} {
+  if {$size <= $fanout} {
     return [list $points]
   }
-  set groups [expr {($size + $::tie_fanout - 1) / $::tie_fanout}]
+  set groups [expr {($size + $fanout - 1) / $fanout}]
   set lower_groups [expr {$groups / 2}]
   set lower_size [expr {$size * $lower_groups / $groups}]
   set xs [lmap point $points {lindex $point 1}]
@@ -18,14 +21,15 @@ proc tie_clusters {points} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
-  concat [tie_clusters [lrange $sorted 0 [expr {$lower_size - 1}]]] \
-    [tie_clusters [lrange $sorted $lower_size end]]
+  concat [tie_clusters [lrange $sorted 0 [expr {$lower_size - 1}]] $fanout] \
+    [tie_clusters [lrange $sorted $lower_size end] $fanout]
 }
 
 proc cluster_tie_cells {master_name pin_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set points {}
+  set sram_points {}
   set old_count 0
   foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $master} {
@@ -43,7 +47,11 @@ proc cluster_tie_cells {master_name pin_name} {
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
           }
-          lappend points [list $iterm $x $y]
+          if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend sram_points [list $iterm $x $y]
+          } else {
+            lappend points [list $iterm $x $y]
+          }
           $iterm disconnect
         }
       }
@@ -59,7 +67,11 @@ proc cluster_tie_cells {master_name pin_name} {
   }
 
   set index 0
-  foreach cluster [tie_clusters $points] {
+  set clusters [concat [tie_clusters $points $::tie_fanout] [tie_clusters $sram_points $::sram_tie_fanout]]
+  foreach cluster $clusters {
+    if {[llength $cluster] == 0} {
+      continue
+    }
     set name tie_${master_name}_$index
     set inst [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block ${name}_net]
@@ -77,7 +89,7 @@ proc cluster_tie_cells {master_name pin_name} {
     $inst setPlacementStatus PLACED
     incr index
   }
-  utl::report "$master_name: [llength $points] loads, $old_count cells before, $index after"
+  utl::report "$master_name: [llength $points] loads and [llength $sram_points] SRAM pins, $old_count cells before, $index after"
 }
 
 cluster_tie_cells {*}$tie_low
