@@ -103,4 +103,4 @@ The plan was reviewed against the requirements before design work started, and a
      - Every tick advances the belt position. One tick is queued with its own selection, and a further one sets MISSED_LINE and produces no line.
      - ``test=errors``, ``test=review``
 
-The findings that needed a layout run were judged on the first full pass (run r09). DR-8: clk_core insertion delay 2.613 ns at the slow corner and skew 0.432 ns (``make clock-report``), and the gating setup and hold checks pass in the sign-off run. DR-9: static drop 0.11% on each rail with sources at the stated crossings. DR-10 and DR-12: the shortest clk_core phase during switches is 4.308 ns at the slow corner and 4.330 ns at the fast one (``make mux-phases``). DR-11: hold passes in every mode at the slow, typical and fast corners, with 464 delay cells on SRAM input paths.
+The findings that needed a layout run were judged on the first full pass (run r09) and again on the pass of run r10, a ``make signoff`` of a clean checkout. DR-8: clk_core insertion delay 2.674 ns at the slow corner and skew 0.496 ns in r10 (2.613 and 0.432 ns in r09, ``make clock-report``), and the gating setup and hold checks pass in both sign-off runs. DR-9: static drop 0.118% in r10 (0.11% in r09) with sources at the stated crossings. DR-10 and DR-12: the shortest clk_core phase during switches is 4.303 ns at the slow corner and 4.329 ns at the fast one in r10 (4.308 and 4.330 ns in r09, ``make mux-phases``). DR-11: hold passes in every mode at the slow, typical and fast corners, with 420 delay cells on SRAM input paths in r10 (464 in r09).

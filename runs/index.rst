@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off command. Timing is at the slow corner in food mode unless the row says otherwise, and before the clock tree it uses ideal clocks and placement parasitics. Records of the runs that decided something are beside this file, and signoff.csv holds the main figures of the last whole sign-off run, written by ``signoff run --record`` (run r09).
+Each row is one run of the flow or of the sign-off command. Timing is at the slow corner in food mode unless the row says otherwise, and before the clock tree it uses ideal clocks and placement parasitics. Records of the runs that decided something are beside this file, and signoff.csv holds the main figures of the last whole sign-off run, written by ``signoff run --record`` (run r10).
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +96,12 @@ Each row is one run of the flow or of the sign-off command. Timing is at the slo
      - 0 router violations, 0 antenna
      - 781,758 cell area in the final database (sign-off figure)
      - r09_first_full_pass.rst
+   * - r10, make signoff of a clean checkout
+     - GDS, whole sign-off, own checks (idle-power fails)
+     - +0.328 (sign-off, food slow; baggage +2.656, shift +7.262)
+     - 0
+     - +0.033 (fast)
+     - 0
+     - 0 router violations, 0 antenna
+     - 783,922 cell area in the final database (sign-off figure)
+     - r10_clean_pass.rst
