@@ -93,3 +93,9 @@ Sign-off with the new pending list
 
 lock was compared and passed, crossings passed 11 of 11 items, electrical 28 of 28 and clocks 33 of 33. The run wrote its 18 main figures to runs/signoff.csv, so record was not compared in it.
 
+A plain ``signoff run`` after it, on the same build from the project folder at commit 6540ca4 (with that runs/signoff.csv), from 23:52 to 00:26::
+
+    SIGNOFF PASS ranomafana_ders: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+record passed 20 of 20 items. The verdict covers the sign-off command's checks; the project's idle-power check still fails (above).
+

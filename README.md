@@ -30,7 +30,7 @@ The design is not signed off: the idle power check of the project misses its lim
 | mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff mutants |
 | routing, antennas, DRC, LVS | clean | routing, antenna and LVS pass; DRC pass (density not checked by the command) | signoff |
 
-The sign-off command passes on the r10 layout. Its run with `--record` from the project folder (lock compared, pending list of commit 2ab1c6f) ended `SIGNOFF PASS ranomafana_ders: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` and wrote runs/signoff.csv; the run inside the `make signoff` of r10 had failed crossings, clocks and electrical only on the pending rows of r09's misses, which nothing failed any more, and record on one figure that moved by 2.2% (runs/r10_clean_pass.rst). The project's own idle power check fails, so the design does not yet meet every target of the specification.
+The sign-off command passes on the r10 layout. Its run with `--record` from the project folder (lock compared, pending list of commit 2ab1c6f) ended `SIGNOFF PASS ranomafana_ders: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` and wrote runs/signoff.csv; the run inside the `make signoff` of r10 had failed crossings, clocks and electrical only on the pending rows of r09's misses, which nothing failed any more, and record on one figure that moved by 2.2% (runs/r10_clean_pass.rst). A plain run after it, which compares runs/signoff.csv, ended `SIGNOFF PASS ranomafana_ders: 30 passed; not applicable: frozen, rebuilt, levels, faults`. The project's own idle power check fails, so the design does not yet meet every target of the specification.
 
 Open items, each in signoff/pending with its figure and cause:
 
