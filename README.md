@@ -6,7 +6,7 @@ Ranomafana-DERS is the dual-energy co-registration resampler of a line-scan X-ra
 
 ## Status
 
-The design is not signed off: the idle power check of the project misses its limit by 0.03 points, and the planned cell count stands against the locked limit. The figures below come from run r10, a `make signoff` of a clean checkout of commit 40b9c18 in one piece (runs/r10_clean_pass.rst), unless the row names another run.
+The sign-off command passes on the r10 layout (SIGNOFF PASS), but the design does not yet meet every target of the specification: the project's idle power check misses its limit by 0.03 points, and the planned cell count stands against the locked limit. The figures below come from run r10, a `make signoff` of a clean checkout of commit 40b9c18 in one piece (runs/r10_clean_pass.rst), unless the row names another run.
 
 | target | limit | measured | where |
 |---|---|---|---|
