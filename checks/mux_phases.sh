@@ -67,6 +67,48 @@ for corner in slow fast; do
     high == "" || $4 + 0 < high + 0 { high = $4; high_sink = $1; high_driver = $2 }
     low == "" || $5 + 0 < low + 0 { low = $5; low_sink = $1; low_driver = $2 }
     END { print "PROBES", corner, core, nand, high, high_sink, high_driver, low, low_sink, low_driver, registers + 0, divided }' "$table" >> "$log"
+
+  # phases by switch direction, reset and steady clock, reported beside the verdict
+  grep -a "^EVENTS $corner " "$sim_log" >> "$log" || fail "no event counts at the $corner corner (see $sim_log)"
+  cause_table=$work/phases_by_cause.txt
+  rm -f "$cause_table"
+  measured=$(grep -a -c "^CAUSES $corner " "$sim_log")
+  [ "$measured" -eq "$probe_count" ] || fail "$measured of $probe_count probes have phases by cause at the $corner corner (see $sim_log)"
+  {
+    echo "probe leaf_driver clock food_to_baggage_high_ns food_to_baggage_low_ns baggage_to_food_high_ns baggage_to_food_low_ns reset_high_ns reset_low_ns steady_food_high_ns steady_food_low_ns steady_baggage_high_ns steady_baggage_low_ns"
+    awk -v corner=$corner 'FNR == NR { name[$1] = $2 " " $3 " " $4; next }
+      $1 == "CAUSES" && $2 == corner {
+        line = name[$3]
+        for (i = 4; i <= 13; i++) line = line " " ($i + 0 >= 1e8 ? "-" : $i)
+        print line
+      }' "$probe_names" "$sim_log"
+  } > "$cause_table"
+  [ "$(wc -l < "$cause_table")" -eq $((probe_count + 1)) ] || fail "incomplete table $cause_table"
+  awk -v corner=$corner 'BEGIN { split("food_to_baggage baggage_to_food reset steady_food steady_baggage", cause, " ") }
+    NR == 1 { next }
+    $1 == "u_mux_test.u_nand_out/Y" { for (c = 1; c <= 5; c++) nand[c] = $(2 + 2 * c) "/" $(3 + 2 * c); next }
+    $3 != "clk_core" { next }
+    {
+      for (c = 1; c <= 5; c++) {
+        high = $(2 + 2 * c)
+        low = $(3 + 2 * c)
+        if (high != "-" || low != "-") sinks[c]++
+        if (high != "-" && (shortest_high[c] == "" || high + 0 < shortest_high[c] + 0)) {
+          shortest_high[c] = high; high_sink[c] = $1; high_driver[c] = $2
+        }
+        if (low != "-" && (shortest_low[c] == "" || low + 0 < shortest_low[c] + 0)) {
+          shortest_low[c] = low; low_sink[c] = $1; low_driver[c] = $2
+        }
+      }
+    }
+    END {
+      for (c = 1; c <= 5; c++) {
+        if (shortest_high[c] == "") { shortest_high[c] = "-"; high_sink[c] = "-"; high_driver[c] = "-" }
+        if (shortest_low[c] == "") { shortest_low[c] = "-"; low_sink[c] = "-"; low_driver[c] = "-" }
+        print "BYCAUSE", corner, cause[c], sinks[c] + 0, nand[c], shortest_high[c], high_sink[c], high_driver[c],
+              shortest_low[c], low_sink[c], low_driver[c]
+      }
+    }' "$cause_table" >> "$log"
 done
 
 result=$(awk '$1 == "PHASES" {

@@ -7,6 +7,7 @@ module mux_phases_tb;
   localparam real MEASURE_FROM_NS = 400.0;
   localparam int SWITCHES = 8;
   localparam int RESETS = 4;
+  localparam real SETTLE_NS = 150.0;
 
   logic        ref_food = 1'b0;
   logic        ref_bag = 1'b0;
@@ -114,8 +115,43 @@ module mux_phases_tb;
   int short_listed = 0;
   int unknown_listed = 0;
 
+  // phases by cause
+  // A phase belongs to a switch or a reset when it ends within SETTLE_NS of that event (a reset from its
+  // assertion on), and to the steady clock of the selected side otherwise. The switch completes in about
+  // 50 ns, and every event is at least 150 ns from the next.
+  localparam int CAUSES = 5;
+  localparam int FOOD_TO_BAGGAGE = 0;
+  localparam int BAGGAGE_TO_FOOD = 1;
+  localparam int RESET = 2;
+  localparam int STEADY_FOOD = 3;
+  localparam int STEADY_BAGGAGE = 4;
+  real cause_high [PROBES * CAUSES];
+  real cause_low [PROBES * CAUSES];
+  int cause_events [CAUSES];
+  real event_ns = -1.0e9;
+  int event_cause = STEADY_FOOD;
+
+  always @(clk_sel) begin
+    event_cause = clk_sel ? FOOD_TO_BAGGAGE : BAGGAGE_TO_FOOD;
+    event_ns = $realtime;
+    if ($realtime >= MEASURE_FROM_NS) cause_events[event_cause]++;
+  end
+
+  always @(rst_n) begin
+    event_cause = RESET;
+    event_ns = $realtime;
+    if (!rst_n && $realtime >= MEASURE_FROM_NS) cause_events[RESET]++;
+  end
+
+  function automatic int phase_cause();
+    if (!rst_n) return RESET;
+    if ($realtime - event_ns <= SETTLE_NS) return event_cause;
+    return clk_sel ? STEADY_BAGGAGE : STEADY_FOOD;
+  endfunction
+
   task automatic measure(input int probe, input logic value);
     real width;
+    int slot;
     if ($realtime < MEASURE_FROM_NS) begin
       last_edge[probe] = $realtime;
       last_value[probe] = value;
@@ -129,6 +165,9 @@ module mux_phases_tb;
       width = $realtime - last_edge[probe];
       if (last_value[probe] === 1'b1 && width < shortest_high[probe]) shortest_high[probe] = width;
       if (last_value[probe] === 1'b0 && width < shortest_low[probe]) shortest_low[probe] = width;
+      slot = probe * CAUSES + phase_cause();
+      if (last_value[probe] === 1'b1 && width < cause_high[slot]) cause_high[slot] = width;
+      if (last_value[probe] === 1'b0 && width < cause_low[slot]) cause_low[slot] = width;
       phases[probe]++;
       if (width < limit_ns && probe < JUDGED) begin
         short_phases[probe]++;
@@ -167,6 +206,11 @@ module mux_phases_tb;
       short_phases[p] = 0;
       unknown[p] = 0;
     end
+    for (int i = 0; i < PROBES * CAUSES; i++) begin
+      cause_high[i] = 1.0e9;
+      cause_low[i] = 1.0e9;
+    end
+    for (int c = 0; c < CAUSES; c++) cause_events[c] = 0;
 
     #200 rst_n = 1'b1;
     #(MEASURE_FROM_NS);
@@ -197,7 +241,12 @@ module mux_phases_tb;
       unknown_total += unknown[p];
       $display("PROBE %s %0d %0.4f %0.4f %0d %0d %0d", corner, p, shortest_high[p], shortest_low[p], phases[p],
                short_phases[p], unknown[p]);
+      $write("CAUSES %s %0d", corner, p);
+      for (int c = 0; c < CAUSES; c++) $write(" %0.4f %0.4f", cause_high[p * CAUSES + c], cause_low[p * CAUSES + c]);
+      $write("\n");
     end
+    $display("EVENTS %s food_to_baggage %0d baggage_to_food %0d resets %0d settle_ns %0.0f", corner,
+             cause_events[FOOD_TO_BAGGAGE], cause_events[BAGGAGE_TO_FOOD], cause_events[RESET], SETTLE_NS);
     failed = PROBES < 2 || failing != 0;
     $display("PHASES %s %s probes %0d failing %0d fewest_phases %0d short %0d unknown %0d", corner,
              failed ? "FAIL" : "PASS", PROBES, failing, fewest_phases, short_total, unknown_total);
