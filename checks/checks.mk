@@ -16,7 +16,7 @@ POWER_STAGE ?= final
 
 CHECK_ENV = OUT=$(abspath $(OUT)) SDC_DIR=$(abspath $(SDC_DIR)) RTL_FILES="$(RTL_FILES)"
 
-.PHONY: checks reset-xcheck scan-flush clock-report idle-power mux-phases tm2-check
+.PHONY: checks reset-xcheck scan-flush clock-report idle-power idle-power-baggage mux-phases tm2-check
 
 checks: reset-xcheck scan-flush clock-report idle-power mux-phases tm2-check
 
@@ -32,8 +32,13 @@ clock-report:
 idle-power:
 	@$(CHECK_ENV) POWER_STAGE=$(POWER_STAGE) bash checks/idle_power.sh
 
+# for information, not part of checks
+idle-power-baggage:
+	@$(CHECK_ENV) POWER_STAGE=$(POWER_STAGE) POWER_MODE=baggage bash checks/idle_power.sh
+
 mux-phases:
 	@$(CHECK_ENV) SDF_STAGE=$(SDF_STAGE) bash checks/mux_phases.sh
 
 tm2-check:
 	@$(CHECK_ENV) bash checks/tm2_check.sh
+

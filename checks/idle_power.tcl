@@ -5,7 +5,7 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 set ::clock_tree_built 1
-read_sdc $::env(SDC_DIR)/food.sdc
+read_sdc $::env(SDC)
 if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {

@@ -177,6 +177,28 @@ def workload():
     return run
 
 
+def workload_baggage():
+    # The food workload in baggage mode. Ticks are spaced for the longer line, and the delays are scaled by the
+    # tick spacing so that both rows stay inside the selection window.
+    run = Run("workload_baggage", clk_sel=1, food_phase=1300, bag_phase=4100, det_phase=6700, pool_offset=(0, 5))
+    release = power_up(run)
+    first = run.det_cycle_after(release + 1_000_000)
+    run.stream(HI, first, 30, 0)
+    run.stream(LO, first + 40, 30, 5)
+    coefficients = {HI: cubic_table(-0.5), LO: cubic_table(-0.75)}
+    program(run, release + 400_000, coefficients, smooth_map(1.5, -0.8),
+            delay=(0x01DD, 0x035C), start=(fixed(2.25), fixed(-1.5)), step=(fixed(0.985), fixed(1.02)))
+    ticks = regular_ticks(run, 6_000_000, 250_000_000, 14_700_000)
+    run.load_tick = ticks[-3]
+    run.trim_streams(run.ticks[-1][0] + 2_000_000)
+    last_beat = max(run.det_edge(run.next_cycle(e)) for e in ENERGIES)
+    idle_begin = max(last_beat, run.ticks[-1][0] + run.line_time(0)) + 3_000_000
+    run.idle_window(idle_begin, idle_begin + 8_000_000)
+    run.read(tl.STATUS, require=0x37F, comment="STATUS clean", time=idle_begin + 8_500_000)
+    run.read(tl.LINE_COUNT, comment="LINE_COUNT")
+    return run
+
+
 def baggage():
     run = Run("baggage", clk_sel=1, food_phase=2900, bag_phase=700, det_phase=9100)
     release = power_up(run)
@@ -751,7 +773,7 @@ def review():
     return run
 
 
-RUNS = [workload, baggage, clocks, back_pressure, host, resets, errors, sweeps, review]
+RUNS = [workload, workload_baggage, baggage, clocks, back_pressure, host, resets, errors, sweeps, review]
 
 
 
