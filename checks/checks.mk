@@ -16,7 +16,7 @@ POWER_STAGE ?= final
 
 CHECK_ENV = OUT=$(abspath $(OUT)) SDC_DIR=$(abspath $(SDC_DIR)) RTL_FILES="$(RTL_FILES)"
 
-.PHONY: checks reset-xcheck scan-flush clock-report idle-power idle-power-baggage mux-phases tm2-check
+.PHONY: checks reset-xcheck scan-flush clock-report idle-power idle-power-baggage mux-phases tm2-check records
 
 checks: reset-xcheck scan-flush clock-report idle-power mux-phases tm2-check
 
@@ -42,3 +42,10 @@ mux-phases:
 tm2-check:
 	@$(CHECK_ENV) bash checks/tm2_check.sh
 
+# run records from the outputs of idle-power, idle-power-baggage and mux-phases
+RUN ?=
+COMMIT ?=
+
+records:
+	@[ -n "$(RUN)" ] && [ -n "$(COMMIT)" ] || { echo "records: FAIL give RUN=rNN and COMMIT=<hash>"; exit 1; }
+	@python3 checks/records.py --run $(RUN) --commit $(COMMIT) --checks $(abspath $(OUT))/checks --runs runs

@@ -76,6 +76,8 @@ The kit is IHP SG13G2 as installed under `$PDK_ROOT` and `$FLOW_HOME/platforms/i
 | `make signoff` | every stage from a clean checkout to GDS and views, the whole `signoff run`, then the project's own checks; it fails if either fails |
 | `make synth floorplan scan pdn global place cts route eco final gds views` | one stage and those before it; each stage reruns only when the content of its inputs changes |
 | `make checks` | the own checks on the final layout: `reset-xcheck`, `scan-flush`, `clock-report`, `idle-power` (with a table by clock branch and unit), `mux-phases` (every clk_core sink), `tm2-check` |
+| `make idle-power-baggage` | the idle and full-load figures in baggage mode from `test=workload_baggage`, for information (no limit, not part of `make checks`) |
+| `make records RUN=rNN COMMIT=HASH` | writes runs/rNN_idle_power.rst and runs/rNN_clock_switch.rst from the outputs of `idle-power`, `idle-power-baggage` and `mux-phases` in the build folder |
 | `python3 model/make_cases.py` | regenerates the bench's cases in tests/cases from the reference model |
 | `tb/random_starts.sh OUT` | every bench run from 16 random register starts, each with its one power-up reset |
 | `python3 tb/formal/readers.py`, `sby -f tb/formal/reload.sby` | the proof that u_tracker.start and u_mapper.column_probe are reloaded before any read (tb/formal/README.txt) |
