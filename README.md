@@ -50,6 +50,7 @@ Listed weaknesses:
 - One mutant of r13's draw survives: the missing reset of `u_tracker.start`. The draw no longer holds the missing reset of `u_mapper.column_probe`, which survived in r10. tb/formal shows that after each reset both registers are reloaded before any flop reads them (readers.py on the flattened RTL, reload.sby proved by abc pdr), so both mutants are equivalent to the design. The sign-off command has no way to take the proof, so such a mutant stays a survivor in its count. The STATUS write-1-to-clear qualifier, which survived in r10, is caught by `test=errors`.
 - RTL simulation from random register values passes 144 of 144 runs (tb/random_starts.sh) since each run now holds test_mode high over its first rst_n pulse, so the reset nets fall with rst_n as the hardware's level reset does; before, 29 of 144 failed because a reset synchronizer could start at 0 and give the RTL's asynchronous resets no edge.
 - excepted_endpoints moves with the number of antenna diodes on excepted nets (runs/r11); its 2% record bar will fail whenever routing changes that count.
+- The bench passes with the planted DR-13 fault (rst_n no longer clears the tck-side enable of the test switch), which shows only when that enable powers up high. tb/random_starts.sh catches it in 72 of 144 runs (clk_core did not start after rst_n), so that script is the fault's check in the sign-off configuration.
 
 The project's own checks (`make checks`) pass on the final layout of r13 except clock-report and mux-phases. Sign-off itself is the `signoff` command; the project's checks cover only what it does not measure.
 
@@ -78,6 +79,7 @@ The kit is IHP SG13G2 as installed under `$PDK_ROOT` and `$FLOW_HOME/platforms/i
 | `make checks` | the own checks on the final layout: `reset-xcheck`, `scan-flush`, `clock-report`, `idle-power` (with a table by clock branch and unit), `mux-phases` (every clk_core sink), `tm2-check` |
 | `python3 model/make_cases.py` | regenerates the bench's cases in tests/cases from the reference model |
 | `tb/random_starts.sh OUT` | every bench run from 16 random register starts, each with its one power-up reset |
+| `signoff run signoff/ranomafana_ders.toml -D build=build --only faults -j 4` | plants each fault of the configuration (tests/faults) in a copy of the project and its build, and fails unless the bench run, own check or script that it names catches it; the clock-report, mux-phases and idle-power faults take minutes each and are planted only in a `--release` run |
 | `python3 tb/formal/readers.py`, `sby -f tb/formal/reload.sby` | the proof that u_tracker.start and u_mapper.column_probe are reloaded before any read (tb/formal/README.txt) |
 
 `THREADS` (default 8) pins the thread count of every tool, and `BUILD` (default build) names the build folder. `make views` writes the hand-off set into the build folder: final.gds, the abstract LEF, Liberty for the slow and fast corners, final.v, final.spef and one SDC a mode.
@@ -87,7 +89,7 @@ The kit is IHP SG13G2 as installed under `$PDK_ROOT` and `$FLOW_HOME/platforms/i
 | folder | holds |
 |---|---|
 | rtl/ | the RTL, one module per file |
-| tb/, model/, tests/ | the self-checking testbench, the reference model and its generated cases |
+| tb/, model/, tests/ | the self-checking testbench, the reference model, its generated cases and the planted faults |
 | constraints/ | the SDC of each mode and their common part |
 | flow/ | the stage scripts and settings |
 | checks/ | the project's own checks for what the sign-off command does not measure |
