@@ -49,6 +49,12 @@ foreach name {ref_food ref_bag tck clk_det} {
   dict set clock_pins $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
 }
 set x_switch [expr {min([dict get $clock_pins ref_food], [dict get $clock_pins ref_bag], [dict get $clock_pins tck]) - 10}]
+# The inner NANDs of both switches are sized up. At the slow corner a nand2_1
+# there fell 25 to 36 ps slower than it rose, and each took that from the
+# high phase of clk_core, which was 4.327 ns at the switch output in run r13.
+foreach name {u_mux_ref.u_nand_a u_mux_ref.u_nand_b u_mux_test.u_nand_a u_mux_test.u_nand_b} {
+  replace_cell $name sg13g2_nand2_2
+}
 place_row [instances u_mux_ref.*] $x_switch $y_switch
 place_row [instances u_mux_test.*] $x_switch [expr {$y_switch + 2 * $row_height}]
 place_row [instances u_det_clk_mux] [dict get $clock_pins clk_det] $y_switch
@@ -77,9 +83,10 @@ set trunk {}
 for {set stage 0} {$stage <= 2} {incr stage} {
   set y [expr {$y_start + ($y_middle - 2 * $row_height - $y_start) * $stage / 2.0}]
   set x [expr {$stage == 0 ? $x_start + 4 : $x_middle}]
-  # The first stage is a smaller buffer, because the load on the mux's
-  # output NAND sets how much slower its output falls than it rises, and
-  # that difference shortens one clock phase.
+  # The first stage is a smaller buffer, because the load on the switch's
+  # output NAND sets how much slower its output falls than it rises, which
+  # lengthens the high phase. Behind a buf_16 the low phase came out 22 ps
+  # shorter than the high.
   set cell [expr {$stage == 0 ? "sg13g2_buf_8" : $trunk_buffer}]
   lappend trunk [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net [$net getName] -location [list $x $y] \
     -buffer_name clock_trunk -net_name clock_trunk_net]]
@@ -91,6 +98,17 @@ for {set stage 0} {$stage <= 2} {incr stage} {
 # over the floorplan get a buffer in each piece of each band below it: one
 # tree across the die put about 0.4 ns more ahead of the gates, and the tree
 # builder hung registers at one end of the die on branches from the other.
+proc clock_source {iterm stops} {
+  while {[[$iterm getInst] getName] ni $stops} {
+    set inst [$iterm getInst]
+    set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+    set iterm [[$input getNet] getFirstOutput]
+  }
+  [$iterm getInst] getName
+}
+proc clock_domain {iterm} {
+  clock_source $iterm {u_det_clk_mux u_mux_test.u_nand_out}
+}
 proc bands {pins} {
   set points {}
   foreach pin $pins {
@@ -257,10 +275,23 @@ foreach inst $inferred_gates {
     share_loads $driver sg13g2_buf_8 clock_leaf 1 1
     lappend leaf_roots $driver
   } else {
-    lappend tree_nets [[$driver getNet] getName]
-    if {[dict exists $kinds 0]} {
+    # A gate over more registers gets a tree from the builder. Driving the
+    # tree's first wire itself, such a gate left the shortest high phase,
+    # 4.285 ns at the slow corner, on its 20 registers in run r13, so a
+    # buf_16 beside it drives the tree: a buf_16 rises about 7 ps faster than
+    # it falls, and the builder still grows a tree below it, where below a
+    # buf_8 it skips the net. The clk_reg gates go without, since their
+    # trees hold the latest sinks and clk_reg's phase is set by its divider.
+    set source [clock_source $driver {u_det_clk_mux u_mux_test.u_nand_out u_gate_divider.u_icg}]
+    if {[dict exists $kinds 0] && $source eq "u_mux_test.u_nand_out"} {
+      lassign [location $driver] x y
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 -net [[$driver getNet] getName] \
+        -location [list [expr {$x + 2}] $y] -buffer_name clock_gate_drive -net_name clock_gate_drive_net]]
+      lappend trunk $buffer
+      set driver [$buffer findITerm X]
       lappend leaf_roots $driver
     }
+    lappend tree_nets [[$driver getNet] getName]
   }
 }
 utl::report "[llength $tree_nets] tree roots, [llength $leaf_roots] of them on registers"
@@ -315,17 +346,18 @@ estimate_parasitics -placement
 # A tree of clk_core registers gets buffers at its root while its latest sink
 # at the slow corner stays under the aim, and the link clock's trees are
 # raised towards its latest one. Raising trees by their mean latency put the
-# far sinks of wide trees past the insertion limit. The balance buffers are
-# buf_2, which rise as fast as they fall at a tree root's load: six buf_4 in
-# a row took 0.15 ns from the high phase in run r10, and ten buf_8 took
+# far sinks of wide trees past the insertion limit. Each balance buffer is
+# chosen by its tree's phases, since the same cell in a row moves one phase:
+# six buf_4 took 0.15 ns from the high phase in run r10, and ten buf_8 took
 # 0.1 ns from the low phase.
-proc rise_arrival {pin_name} {
+proc edge_arrival {pin_name edge} {
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   set arrival {}
-  set paths [$vertex path_iterator rise max]
+  set paths [$vertex path_iterator $edge max]
+  set tag [expr {$edge eq "rise" ? {\^ \(clock prop\)} : {v \(clock prop\)}}]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp {\^ \(clock prop\)} [$path tag]]} {
+    if {[regexp $tag [$path tag]]} {
       lappend arrival [$path arrival]
     }
   }
@@ -334,6 +366,41 @@ proc rise_arrival {pin_name} {
     return {}
   }
   expr {[tcl::mathfunc::max {*}$arrival] * 1e9}
+}
+proc rise_arrival {pin_name} {
+  edge_arrival $pin_name rise
+}
+# At the slow corner a buf_8 rises about 7 ps faster than it falls, which
+# lengthens the high phase, a buf_4 rises 19 to 30 ps slower, which lengthens
+# the low phase, and a buf_2 is within 4 ps.
+proc balance_cell {sinks} {
+  set shortest_high {}
+  set longest_high {}
+  foreach sink $sinks {
+    set rise [edge_arrival $sink rise]
+    set fall [edge_arrival $sink fall]
+    if {$rise eq {} || $fall eq {}} {
+      continue
+    }
+    set high [expr {$fall - $rise}]
+    if {$shortest_high eq {} || $high < $shortest_high} {
+      set shortest_high $high
+    }
+    if {$longest_high eq {} || $high > $longest_high} {
+      set longest_high $high
+    }
+  }
+  if {$shortest_high eq {}} {
+    return sg13g2_buf_2
+  }
+  set shortest_low [expr {$::core_period - $longest_high}]
+  if {$shortest_high < $shortest_low - 0.01} {
+    return sg13g2_buf_8
+  }
+  if {$shortest_low < $shortest_high - 0.01} {
+    return sg13g2_buf_4
+  }
+  return sg13g2_buf_2
 }
 proc latest_latency {sinks} {
   set latest {}
@@ -344,14 +411,6 @@ proc latest_latency {sinks} {
     }
   }
   return $latest
-}
-proc clock_domain {iterm} {
-  while {[[$iterm getInst] getName] ni {u_det_clk_mux u_mux_test.u_nand_out}} {
-    set inst [$iterm getInst]
-    set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
-    set iterm [[$input getNet] getFirstOutput]
-  }
-  [$iterm getInst] getName
 }
 proc tree_sinks {driver} {
   set sinks {}
@@ -379,6 +438,10 @@ foreach driver $leaf_roots {
   lappend leaf_domains [clock_domain $driver]
 }
 sta::worst_slack_cmd max
+set core_period [get_property [get_clocks clk_core] period]
+if {$core_period < 1.0 || $core_period > 100.0} {
+  utl::error FLW 61 "clk_core period read as $core_period, not in ns"
+}
 set targets [dict create u_mux_test.u_nand_out $clock_latest_aim u_det_clk_mux 0.0]
 foreach domain $leaf_domains sinks $leaf_sinks {
   if {$domain eq "u_det_clk_mux"} {
@@ -398,7 +461,7 @@ for {set round 0} {$round < 12} {incr round} {
     if {$latest ne {} && [dict get $targets $domain] - $latest > $balance_step} {
       set driver [$block findITerm $driver_name]
       lassign [location $driver] x y
-      insert_buffer -buffer_cell sg13g2_buf_2 -net [[$driver getNet] getName] -location [list [expr {$x + 2}] $y] \
+      insert_buffer -buffer_cell [balance_cell $sinks] -net [[$driver getNet] getName] -location [list [expr {$x + 2}] $y] \
         -buffer_name clock_balance -net_name clock_balance_net
       incr balance_count
       incr added

@@ -38,9 +38,12 @@ read_spef $out_dir/eco.spef
 # corner, and the tree is built to 130 ps there, because sign-off's
 # extraction read the worst pin of run r10 at 147.7 ps where this one read
 # less than 140. At that corner the tree buffers that drive a slower pin are
-# upsized. A buf_16 that still gives a slow pin has its slow pins split off
-# to a buf_8 at their centre: in run r09 four buf_16 drove pins 300 to 400 um
-# away at up to 209.5 ps. The figures count the drivers.
+# upsized. A buf_16 that still gives a slow pin gets a twin: a second
+# buf_16 on the same input net, at the centre of the slow pins, which it then
+# drives. In run r09 four buf_16 drove pins 300 to 400 um away at up to
+# 209.5 ps. Run r13 gave those pins a buf_8 below their driver instead, a
+# stage of 0.21 ns, which put one sink 0.04 ns past the insertion limit; the
+# twin adds no stage. The figures count the drivers.
 set clock_slew_limit [expr {$corner eq "typ" ? 0.13 : 1.0}]
 set larger_buffer {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 proc slow_clock_pins {} {
@@ -63,7 +66,7 @@ proc slow_clock_drivers {} {
   }
   dict keys $drivers
 }
-proc split_clock_loads {pins name} {
+proc twin_clock_driver {driver pins name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set x 0.0
@@ -73,7 +76,18 @@ proc split_clock_loads {pins name} {
     set x [expr {$x + $pin_x / double($dbu) / [llength $pins]}]
     set y [expr {$y + $pin_y / double($dbu) / [llength $pins]}]
   }
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  set twin [odb::dbInst_create $block [$driver getMaster] $name]
+  $twin setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $twin setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm X] connect $net
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
 # The nets near a slew or load limit are kept by name, since repair can
 # remove a net.
@@ -122,7 +136,7 @@ for {set round 1} {$round <= 2 && ![clean $current]} {incr round} {
       if {[dict exists $larger_buffer $master]} {
         replace_cell [$inst getName] [dict get $larger_buffer $master]
       } elseif {$master eq "sg13g2_buf_16"} {
-        split_clock_loads $pins eco_clock_${round}_$split
+        twin_clock_driver $inst $pins eco_clock_${round}_$split
         incr split
       }
     }
