@@ -9,7 +9,9 @@ route: $(OUT)/route.odb
 eco: $(OUT)/eco.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
-views: $(OUT)/$(DESIGN)_slow.lib $(OUT)/$(DESIGN)_fast.lib $(MODES:%=$(OUT)/$(DESIGN)_%.sdc)
+CORNERS := slow typ fast
+views: $(OUT)/final.gds $(OUT)/final.v $(OUT)/final_supply.v $(OUT)/$(DESIGN).lef \
+  $(CORNERS:%=$(OUT)/final_%.spef) $(CORNERS:%=$(OUT)/$(DESIGN)_%.lib) $(MODES:%=$(OUT)/$(DESIGN)_%.sdc)
 
 # content stamps
 $(OUT)/cts.sha256: $(OUT)/placed.odb flow/cts.tcl $(BACKEND_TCL) FORCE
@@ -17,8 +19,12 @@ $(OUT)/route.sha256: $(OUT)/cts.odb flow/route.tcl $(BACKEND_TCL) FORCE
 $(OUT)/eco.sha256: $(OUT)/route.odb flow/eco.tcl flow/limits.tcl flow/electrical.tcl flow/backend.mk $(BACKEND_TCL) FORCE
 $(OUT)/final.sha256: $(OUT)/eco.odb flow/finish.tcl $(BACKEND_TCL) FORCE
 $(OUT)/gds.sha256: $(OUT)/final.odb flow/stream.py FORCE
-$(OUT)/view_slow.sha256 $(OUT)/view_fast.sha256: $(OUT)/final.odb flow/finish.tcl $(BACKEND_TCL) FORCE
-$(MODES:%=$(OUT)/sdc_%.sha256): $(OUT)/final.odb flow/finish.tcl $(BACKEND_TCL) FORCE
+VIEW_TCL := flow/views.tcl $(BACKEND_TCL) $(SDC_DIR)/common.tcl
+$(OUT)/netlist.sha256 $(OUT)/abstract.sha256: $(OUT)/final.odb $(VIEW_TCL) FORCE
+$(OUT)/view_slow.sha256: $(OUT)/final.odb $(OUT)/final_slow.spef $(OUT)/$(DESIGN)_food.sdc $(VIEW_TCL) FORCE
+$(OUT)/view_typ.sha256: $(OUT)/final.odb $(OUT)/final_typ.spef $(OUT)/$(DESIGN)_food.sdc $(VIEW_TCL) FORCE
+$(OUT)/view_fast.sha256: $(OUT)/final.odb $(OUT)/final_fast.spef $(OUT)/$(DESIGN)_food.sdc $(VIEW_TCL) FORCE
+$(MODES:%=$(OUT)/sdc_%.sha256): $(OUT)/final.odb $(OUT)/final_slow.spef $(OUT)/final_fast.spef $(VIEW_TCL) FORCE
 
 # stages
 $(OUT)/cts.odb: $(OUT)/cts.sha256
@@ -53,8 +59,20 @@ $(OUT)/final.gds: $(OUT)/gds.sha256
 	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --gds $(PLATFORM_DIR)/gds/$(SRAM).gds \
 	  --def $(OUT)/final.def --top $(DESIGN) --out $@ > $(OUT)/gds.log 2>&1 || (tail -20 $(OUT)/gds.log; false)
 
+# views
+# The flow has one set of extraction rules, so every corner takes a copy of
+# the one extraction.
+$(OUT)/final_%.spef: $(OUT)/final.odb
+	cp $(OUT)/final.spef $@
+
+$(OUT)/final.v $(OUT)/final_supply.v &: $(OUT)/netlist.sha256
+	VIEW=netlist $(OPENROAD) flow/views.tcl > $(OUT)/view_netlist.log 2>&1 || (tail -20 $(OUT)/view_netlist.log; false)
+
+$(OUT)/$(DESIGN).lef: $(OUT)/abstract.sha256
+	VIEW=abstract $(OPENROAD) flow/views.tcl > $(OUT)/view_abstract.log 2>&1 || (tail -20 $(OUT)/view_abstract.log; false)
+
 $(OUT)/$(DESIGN)_%.lib: $(OUT)/view_%.sha256
-	VIEW_CORNER=$* $(OPENROAD) flow/finish.tcl > $(OUT)/view_$*.log 2>&1 || (tail -20 $(OUT)/view_$*.log; false)
+	VIEW=liberty CORNER=$* $(OPENROAD) flow/views.tcl > $(OUT)/view_$*.log 2>&1 || (tail -20 $(OUT)/view_$*.log; false)
 
 $(OUT)/$(DESIGN)_%.sdc: $(OUT)/sdc_%.sha256
-	SDC_MODE=$* $(OPENROAD) flow/finish.tcl > $(OUT)/sdc_$*.log 2>&1 || (tail -20 $(OUT)/sdc_$*.log; false)
+	VIEW=sdc MODE=$* $(OPENROAD) flow/views.tcl > $(OUT)/sdc_$*.log 2>&1 || (tail -20 $(OUT)/sdc_$*.log; false)

@@ -2,35 +2,6 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] sram_views.tcl]
 
-# timing view
-# A view is written in a session with its corner alone, because with both
-# loaded the fast view takes the slow corner's clock-to-output. The SDC's
-# driving cells are left out, since write_timing_model would count the clock
-# port's driver into every arc.
-if {[info exists ::env(VIEW_CORNER)]} {
-  set corner $::env(VIEW_CORNER)
-  read_db $out_dir/final.odb
-  read_liberty [lindex [set ${corner}_libs] 0]
-  read_sram_corrected {} [lindex [set ${corner}_libs] 1]
-  proc set_driving_cell {args} {}
-  set ::clock_tree_built 1
-  read_mode food
-  read_spef $out_dir/final_$corner.spef
-  write_timing_model -library_name ${top_name}_$corner -cell_name $top_name $out_dir/${top_name}_$corner.lib
-  exit
-}
-
-# constraints of each mode for hand-off, with every command resolved
-if {[info exists ::env(SDC_MODE)]} {
-  read_db $out_dir/final.odb
-  read_liberty [lindex $slow_libs 0]
-  read_sram_corrected {} [lindex $slow_libs 1]
-  set ::clock_tree_built 1
-  read_mode $::env(SDC_MODE)
-  write_sdc $out_dir/${top_name}_$::env(SDC_MODE).sdc
-  exit
-}
-
 read_db $out_dir/eco.odb
 define_corners slow fast
 read_liberty -corner slow [lindex $slow_libs 0]
@@ -61,12 +32,9 @@ check_placement -verbose
 check_stage final
 save_image -resolution 2 $report_dir/final.png
 
-# database, netlists and abstract
+# database
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
-write_verilog -remove_cells $fill_cells $out_dir/final.v
-write_verilog -include_pwr_gnd $out_dir/final_supply.v
-write_abstract_lef -bloat_occupied_layers $out_dir/$top_name.lef
 
 # parasitics
 # The kit's flow has one set of extraction rules, so both corners read the
@@ -75,8 +43,6 @@ write_abstract_lef -bloat_occupied_layers $out_dir/$top_name.lef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
-file copy -force $out_dir/final.spef $out_dir/final_slow.spef
-file copy -force $out_dir/final.spef $out_dir/final_fast.spef
 read_spef -corner slow $out_dir/final.spef
 read_spef -corner fast $out_dir/final.spef
 set report [open $report_dir/final.txt w]
