@@ -16,9 +16,9 @@ POWER_STAGE ?= final
 
 CHECK_ENV = OUT=$(abspath $(OUT)) SDC_DIR=$(abspath $(SDC_DIR)) RTL_FILES="$(RTL_FILES)"
 
-.PHONY: checks reset-xcheck scan-flush clock-report idle-power mux-phases tm2-check
+.PHONY: checks reset-xcheck scan-flush clock-report idle-power mux-phases tm2-check views-check
 
-checks: reset-xcheck scan-flush clock-report idle-power mux-phases tm2-check
+checks: reset-xcheck scan-flush clock-report idle-power mux-phases tm2-check views-check
 
 reset-xcheck:
 	@$(CHECK_ENV) XCHECK_NETLIST=$(XCHECK_NETLIST) bash checks/reset_xcheck.sh
@@ -37,3 +37,6 @@ mux-phases:
 
 tm2-check:
 	@$(CHECK_ENV) bash checks/tm2_check.sh
+
+views-check:
+	@$(CHECK_ENV) bash checks/views_readback.sh
