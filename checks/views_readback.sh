@@ -71,7 +71,7 @@ done
 # comparison
 # Every mode and corner needs both its lines, and each figure must be a number.
 comparison=$(cat "$check_dir"/readback_*_*_*.txt 2>/dev/null | awk -v tolerance=$tolerance '
-  $1 == "slack" { key = $3 " " $4 " " $5; slack[$2, key, "input"] = $8; slack[$2, key, "output"] = $10; keys[key] = 1 }
+  $1 == "slack" { key = $3 " " $4 " " $5; slack[$2, key, "input"] = $7; slack[$2, key, "output"] = $9; keys[key] = 1 }
   END {
     worst = 0; count = 0
     split("input output", sides, " ")

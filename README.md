@@ -75,12 +75,12 @@ The kit is IHP SG13G2 as installed under `$PDK_ROOT` and `$FLOW_HOME/platforms/i
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan and scan target check, and `signoff run --early` on that database (about 9 to 11 minutes on 4 threads) |
 | `make signoff` | every stage from a clean checkout to GDS and views, the whole `signoff run`, then the project's own checks; it fails if either fails |
 | `make synth floorplan scan pdn global place cts route eco final gds views` | one stage and those before it; each stage reruns only when the content of its inputs changes |
-| `make checks` | the own checks on the final layout: `reset-xcheck`, `scan-flush`, `clock-report`, `idle-power` (with a table by clock branch and unit), `mux-phases` (every clk_core sink), `tm2-check` |
+| `make checks` | the own checks on the final layout: `reset-xcheck`, `scan-flush`, `clock-report`, `idle-power` (with a table by clock branch and unit), `mux-phases` (every clk_core sink), `tm2-check`, `views-check` |
 | `python3 model/make_cases.py` | regenerates the bench's cases in tests/cases from the reference model |
 | `tb/random_starts.sh OUT` | every bench run from 16 random register starts, each with its one power-up reset |
 | `python3 tb/formal/readers.py`, `sby -f tb/formal/reload.sby` | the proof that u_tracker.start and u_mapper.column_probe are reloaded before any read (tb/formal/README.txt) |
 
-`THREADS` (default 8) pins the thread count of every tool, and `BUILD` (default build) names the build folder. `make views` writes the hand-off set into the build folder: final.gds, the abstract LEF, Liberty for the slow and fast corners, final.v, final.spef and one SDC a mode.
+`THREADS` (default 8) pins the thread count of every tool, and `BUILD` (default build) names the build folder. `make views` writes the hand-off set into the build folder from the final database: final.gds, final.v and final_supply.v, the abstract LEF, Liberty and SPEF for the slow, typical and fast corners, and one SDC a mode. `make views-check` reads the set back and compares its port slacks with the database's.
 
 ## Contents
 
