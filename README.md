@@ -76,7 +76,7 @@ The kit is IHP SG13G2 as installed under `$PDK_ROOT` and `$FLOW_HOME/platforms/i
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan and scan target check, and `signoff run --early` on that database (about 9 to 11 minutes on 4 threads) |
 | `make signoff` | every stage from a clean checkout to GDS and views, the whole `signoff run`, then the project's own checks; it fails if either fails |
 | `make synth floorplan scan pdn global place cts route eco final gds views` | one stage and those before it; each stage reruns only when the content of its inputs changes |
-| `make checks` | the own checks on the final layout: `reset-xcheck`, `scan-flush`, `clock-report`, `idle-power` (with a table by clock branch and unit), `mux-phases` (every clk_core sink), `tm2-check` |
+| `make checks` | the own checks on the final layout: `reset-xcheck`, `scan-flush`, `clock-report`, `idle-power` (with a table by clock branch and unit), `mux-phases` (every clk_core sink), `tm2-check`, `views-check` |
 | `make idle-power-baggage` | the idle and full-load figures in baggage mode from `test=workload_baggage`, for information (no limit, not part of `make checks`) |
 | `make records RUN=rNN COMMIT=HASH` | writes runs/rNN_idle_power.rst and runs/rNN_clock_switch.rst from the outputs of `idle-power`, `idle-power-baggage` and `mux-phases` in the build folder |
 | `python3 model/make_cases.py` | regenerates the bench's cases in tests/cases from the reference model |
@@ -84,7 +84,7 @@ The kit is IHP SG13G2 as installed under `$PDK_ROOT` and `$FLOW_HOME/platforms/i
 | `signoff run signoff/ranomafana_ders.toml -D build=build --only faults -j 4` | plants each fault of the configuration (tests/faults) in a copy of the project and its build, and fails unless the bench run, own check or script that it names catches it; the clock-report, mux-phases and idle-power faults take minutes each and are planted only in a `--release` run |
 | `python3 tb/formal/readers.py`, `sby -f tb/formal/reload.sby` | the proof that u_tracker.start and u_mapper.column_probe are reloaded before any read (tb/formal/README.txt) |
 
-`THREADS` (default 8) pins the thread count of every tool, and `BUILD` (default build) names the build folder. `make views` writes the hand-off set into the build folder: final.gds, the abstract LEF, Liberty for the slow and fast corners, final.v, final.spef and one SDC a mode.
+`THREADS` (default 8) pins the thread count of every tool, and `BUILD` (default build) names the build folder. `make views` writes the hand-off set into the build folder from the final database: final.gds, final.v and final_supply.v, the abstract LEF, Liberty and SPEF for the slow, typical and fast corners, and one SDC a mode. `make views-check` reads the set back and compares its port slacks with the database's.
 
 ## Contents
 
