@@ -107,9 +107,11 @@ ci-early: $(OUT)/global.odb
 
 # every stage to GDS, then the sign-off command and the project's own checks
 # The own checks run even when the command fails, and either failure fails the target.
+# A release gives SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
 signoff: $(OUT)/final.gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

@@ -330,4 +330,24 @@ Hand-off views
 - SPEF at each corner
 - one SDC for each mode (food, baggage, shift)
 
-The read-back result is given below.
+The files are ``final.gds``, ``final.v``, ``final_supply.v``, ``ranomafana_ders.lef``, ``ranomafana_ders_<corner>.lib``, ``final_<corner>.spef`` and ``ranomafana_ders_<mode>.sdc``. The GDS contains the full layout of the nine SRAM macros, so the chip does not merge them again. The flow has one set of extraction rules, so the three SPEF files hold the same extraction, and sign-off scales it at each corner. The abstract has its signal pins on the block edges (Metal2 at the bottom, Metal3 on the left and right), its VDD and VSS pins on the TopMetal1 straps, obstructions over the whole outline from Metal1 to TopMetal1 that leave each pin clear by one routing pitch, and nothing on TopMetal2. Each Liberty model is written in a session with its corner alone, from the food constraints without driving cells. The models contain the block's timing derates, so the chip must not derate them again.
+
+``make views-check`` reads the set back in fresh OpenROAD sessions, one corner a session, and compares the worst port slacks with those of the final database. It also loads the LEF and the Liberty models as a top would, in a wrapper netlist, at all three corners. On the views of run r13 the models and the LEF loaded and linked at every corner, with 240 signal pins in each. The slow-corner setup slacks agreed exactly in food (0.6084 ns at the inputs, 1.5231 ns at the outputs) and in baggage (2.7987 ns and 3.7134 ns), and so did the fast-corner output hold slacks (1.0754 ns).
+
+.. list-table:: Read-back differences, run r13 views
+   :header-rows: 1
+
+   * - item
+     - database
+     - views
+     - cause
+   * - input hold, fast corner, food and baggage
+     - 0.1188 ns
+     - 0.0941 ns
+     - one SDC a mode fixes the reference register of the port delays, which sign-off picks at each corner
+   * - shift mode, every slack
+     - 7.2342 ns setup, 0.1173 ns hold at the inputs
+     - no result
+     - a timing session with the written shift SDC does not finish
+
+The check therefore fails, and the views must not be used for shift-mode timing or for input hold at the chip level until it passes.
