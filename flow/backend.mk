@@ -75,4 +75,5 @@ $(OUT)/$(DESIGN)_%.lib: $(OUT)/view_%.sha256
 	VIEW=liberty CORNER=$* $(OPENROAD) flow/views.tcl > $(OUT)/view_$*.log 2>&1 || (tail -20 $(OUT)/view_$*.log; false)
 
 $(OUT)/$(DESIGN)_%.sdc: $(OUT)/sdc_%.sha256
-	VIEW=sdc MODE=$* $(OPENROAD) flow/views.tcl > $(OUT)/sdc_$*.log 2>&1 || (tail -20 $(OUT)/sdc_$*.log; false)
+	VIEW=sdc MODE=$* CORNER=slow $(OPENROAD) flow/views.tcl > $(OUT)/sdc_$*_slow.log 2>&1 || (tail -20 $(OUT)/sdc_$*_slow.log; false)
+	VIEW=sdc MODE=$* CORNER=fast $(OPENROAD) flow/views.tcl > $(OUT)/sdc_$*.log 2>&1 || (tail -20 $(OUT)/sdc_$*.log; false)

@@ -212,18 +212,114 @@ if {$view eq "liberty"} {
 }
 
 # constraints
-# write_sdc resolves every command to values and names, so the SDC stands
-# without the sign-off's script. The port delays keep the reference pin that
-# at_mean_arrival picks with the parasitics read at both corners, the
-# register nearest the mean clock arrival at each of them.
+# The sign-off times one corner a session, and at_mean_arrival picks the
+# reference register of the port delays from the corner loaded, but OpenSTA
+# keeps one reference pin for a port and clock, the last one given. The SDC is
+# therefore written at the slow and at the fast corner and merged: each delay
+# keeps the slow corner's pin, and each -min value is moved by the difference
+# of the two picks' early arrivals at the fast corner, so that setup at slow
+# and hold at fast time as in the sign-off. A port held by case
+# analysis is written without its reference pin, because a fresh session
+# never finishes report_checks -from where such a port gates the clock ahead
+# of the pin.
+proc reference_arrival {pin_name clock} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set times {}
+  set paths [$vertex path_iterator rise min]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
+      lappend times [$path arrival]
+    }
+  }
+  $paths finish
+  if {[llength $times] == 0} {
+    utl::error FLW 86 "no propagated $clock rise at $pin_name"
+  }
+  return [sta::time_sta_ui [tcl::mathfunc::min {*}$times]]
+}
+
+proc read_lines {file_name} {
+  set handle [open $file_name]
+  set text [string map [list "\\\n" " "] [read $handle]]
+  close $handle
+  return [split $text \n]
+}
+
 if {$view eq "sdc"} {
   set mode $::env(MODE)
-  read_libraries
+  set corner $::env(CORNER)
+  foreach lib [set ${corner}_libs] {
+    read_liberty $lib
+  }
   set ::clock_tree_built 1
-  read_spef -corner slow $out_dir/final_slow.spef
-  read_spef -corner fast $out_dir/final_fast.spef
+  read_spef $out_dir/final_$corner.spef
   read_mode $mode
-  write_sdc -digits 4 $out_dir/${top_name}_$mode.sdc
+  set corner_sdc $out_dir/view_sdc_${mode}_$corner.sdc
+  write_sdc -digits 4 $corner_sdc
+  if {$corner eq "slow"} {
+    exit
+  }
+
+  # arrivals at the fast corner
+  report_worst_slack -max
+
+  # merge
+  set delay_pattern {^(set_(?:input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (\[get_ports \{([^\}]*)\}\])$}
+  set fast_pins {}
+  foreach line [read_lines $corner_sdc] {
+    if {[regexp $delay_pattern $line -> command value options pin ports]} {
+      dict set fast_pins "$command $options $ports" $pin
+    }
+  }
+  set slow_lines [read_lines $out_dir/view_sdc_${mode}_slow.sdc]
+  set held {}
+  foreach line $slow_lines {
+    if {[regexp {^set_case_analysis \S+ \[get_ports \{([^\}]*)\}\]$} $line -> port]} {
+      lappend held $port
+    }
+  }
+
+  set merged [list [lindex $slow_lines 0] [lindex $slow_lines 1] \
+    "# merged from the slow and fast corners: -min port delays count from the fast corner's reference register"]
+  set slow_lines [lrange $slow_lines 2 end]
+  set moved 0
+  foreach line $slow_lines {
+    if {![regexp $delay_pattern $line -> command value options pin ports port]} {
+      lappend merged $line
+      continue
+    }
+    if {$port in $held} {
+      lappend merged "$command $value $options $ports"
+      continue
+    }
+    regexp {^-clock \[get_clocks \{([^\}]*)\}\]} $options clock_words clock
+    set key "$command $options $ports"
+    if {![dict exists $fast_pins $key]} {
+      utl::error FLW 87 "no fast-corner reference pin for $key"
+    }
+    set fast_pin [dict get $fast_pins $key]
+    if {$fast_pin eq $pin || [regexp { -max } " $options "]} {
+      lappend merged $line
+      continue
+    }
+    set shift [expr {[reference_arrival $fast_pin $clock] - [reference_arrival $pin $clock]}]
+    if {$command eq "set_output_delay"} {
+      set shift [expr {-$shift}]
+    }
+    set min_value [format %.4f [expr {$value + $shift}]]
+    if {![regexp { -min } " $options "]} {
+      set rest [string range $options [string length $clock_words] end]
+      lappend merged "$command $value $clock_words -max$rest -reference_pin \[get_pins \{$pin\}\] $ports"
+      set options "$clock_words -min$rest"
+    }
+    lappend merged "$command $min_value $options -reference_pin \[get_pins \{$pin\}\] $ports"
+    incr moved
+  }
+  set handle [open $out_dir/${top_name}_$mode.sdc w]
+  puts -nonewline $handle [join $merged \n]
+  close $handle
+  puts "merged $mode: [llength $held] held ports, $moved -min delays moved to the fast corner's pick"
   exit
 }
 
