@@ -4,9 +4,8 @@ source "$(dirname "$0")/common.sh" views-check
 require_tool openroad
 
 # A port slack read back from the views may differ from the database's by
-# this much. The views' SDC fixes the reference register that the sign-off's
-# script picks afresh in each session.
-tolerance=0.005
+# this much, the rounding of the SDC's four decimals.
+tolerance=0.001
 
 # A session past 15 minutes has hung; the others take one to two.
 check_timeout=900
@@ -96,7 +95,7 @@ echo "$comparison" | grep -q "^compared 12 " || problems+=("expected 12 slack pa
 bad=$(echo "$comparison" | grep -c "^bad \|^differs ")
 [ "$bad" -eq 0 ] || problems+=("$bad slack figures missing or past $tolerance ns: $(echo "$comparison" | grep "^bad \|^differs " | head -1)")
 
-summary=$(echo "$comparison" | tail -1 | awk '{print "12 slack pairs, worst difference " $3 " ns (" $4 " " $5 " " $6 " " $7 ")"}')
+summary=$(echo "$comparison" | tail -1 | awk '{print "12 slack pairs, worst difference " $4 " ns (" $5 " " $6 " " $7 " " $8 ")"}')
 tops=$(grep -h "^top " "$check_dir"/readback_top_-_*.txt 2>/dev/null | wc -l)
 if [ ${#problems[@]} -eq 0 ]; then
   echo "CHECK views-check PASS $summary, block loaded as a top at $tops corners" >> "$log"
