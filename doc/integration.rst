@@ -332,22 +332,54 @@ Hand-off views
 
 The files are ``final.gds``, ``final.v``, ``final_supply.v``, ``ranomafana_ders.lef``, ``ranomafana_ders_<corner>.lib``, ``final_<corner>.spef`` and ``ranomafana_ders_<mode>.sdc``. The GDS contains the full layout of the nine SRAM macros, so the chip does not merge them again. The flow has one set of extraction rules, so the three SPEF files hold the same extraction, and sign-off scales it at each corner. The abstract has its signal pins on the block edges (Metal2 at the bottom, Metal3 on the left and right), its VDD and VSS pins on the TopMetal1 straps, obstructions over the whole outline from Metal1 to TopMetal1 that leave each pin clear by one routing pitch, and nothing on TopMetal2. Each Liberty model is written in a session with its corner alone, from the food constraints without driving cells. The models contain the block's timing derates, so the chip must not derate them again.
 
-``make views-check`` reads the set back in fresh OpenROAD sessions, one corner a session, and compares the worst port slacks with those of the final database. It also loads the LEF and the Liberty models as a top would, in a wrapper netlist, at all three corners. On the views of run r13 the models and the LEF loaded and linked at every corner, with 240 signal pins in each. The slow-corner setup slacks agreed exactly in food (0.6084 ns at the inputs, 1.5231 ns at the outputs) and in baggage (2.7987 ns and 3.7134 ns), and so did the fast-corner output hold slacks (1.0754 ns).
+Each SDC is written by ``write_sdc``, so it sources nothing. Sign-off times one corner a session, and ``at_mean_arrival`` picks the reference register of the port delays from the corner it has loaded, while OpenSTA keeps one reference pin for a port and clock. The SDC is therefore written at the slow and at the fast corner and merged. Every port delay keeps the slow corner's register, and each ``-min`` delay is moved by the difference between the two registers' early clock arrivals at the fast corner (24.7 ps for clk_det in food and baggage and for tck in shift). Setup at the slow corner and hold at the fast corner then time as in sign-off. Hold at the slow corner does not, because it counts from the slow corner's register with the fast corner's move: in run r13 the views read input hold at the slow corner 24.7 ps better than the database (0.5088 ns against 0.4841 ns in food and baggage, 0.4215 ns against 0.3968 ns in shift), and output hold in shift 24.7 ps worse (0.5475 ns against 0.5722 ns). Setup at the fast corner agreed in every mode.
 
-.. list-table:: Read-back differences, run r13 views
+Ports held by case analysis (test_mode and scan_en, and tck or the resets) are written without a reference pin, since their values never change. In shift, test_mode selects the clock of the test mux ahead of the tck reference register, and a fresh timing session that read its delay with the reference pin did not finish within 180 s, against 25 s without it.
+
+``make views-check`` reads the set back in fresh OpenROAD sessions, one corner a session, and compares the worst port slacks with those of the final database within 0.001 ns. It also loads the LEF and the Liberty models as a top would, in a wrapper netlist, at all three corners. With the views written again from run r13's final database, the models and the LEF loaded and linked at every corner, with 240 signal pins in each, and the check passed with a worst difference of 0.0001 ns.
+
+.. list-table:: Port slacks read back, run r13 final database (ns)
    :header-rows: 1
 
-   * - item
-     - database
-     - views
-     - cause
-   * - input hold, fast corner, food and baggage
-     - 0.1188 ns
-     - 0.0941 ns
-     - one SDC a mode fixes the reference register of the port delays, which sign-off picks at each corner
-   * - shift mode, every slack
-     - 7.2342 ns setup, 0.1173 ns hold at the inputs
-     - no result
-     - a timing session with the written shift SDC does not finish
-
-The check therefore fails, and the views must not be used for shift-mode timing or for input hold at the chip level until it passes.
+   * - mode
+     - corner, check
+     - inputs, database
+     - inputs, views
+     - outputs, database
+     - outputs, views
+   * - food
+     - slow, setup
+     - 0.6084
+     - 0.6084
+     - 1.5231
+     - 1.5231
+   * - food
+     - fast, hold
+     - 0.1188
+     - 0.1188
+     - 1.0754
+     - 1.0754
+   * - baggage
+     - slow, setup
+     - 2.7987
+     - 2.7987
+     - 3.7134
+     - 3.7134
+   * - baggage
+     - fast, hold
+     - 0.1188
+     - 0.1188
+     - 1.0754
+     - 1.0754
+   * - shift
+     - slow, setup
+     - 7.2342
+     - 7.2342
+     - 12.3076
+     - 12.3076
+   * - shift
+     - fast, hold
+     - 0.1173
+     - 0.1172
+     - 0.1977
+     - 0.1978
