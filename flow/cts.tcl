@@ -289,6 +289,8 @@ foreach inst $inferred_gates {
         -location [list [expr {$x + 2}] $y] -buffer_name clock_gate_drive -net_name clock_gate_drive_net]]
       lappend trunk $buffer
       set driver [$buffer findITerm X]
+    }
+    if {[dict exists $kinds 0]} {
       lappend leaf_roots $driver
     }
     lappend tree_nets [[$driver getNet] getName]

@@ -76,12 +76,26 @@ proc twin_clock_driver {driver pins name} {
     set x [expr {$x + $pin_x / double($dbu) / [llength $pins]}]
     set y [expr {$y + $pin_y / double($dbu) / [llength $pins]}]
   }
+  # The twin is one more load on its driver's net, and the kit's fanout limit
+  # is 8: in run r15 a twin gave a tree buffer its ninth load. Where there is
+  # no room, the slow pins get a buf_8 below their driver instead.
+  set input_net [[$driver findITerm A] getNet]
+  set loads 0
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads >= 8} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    return
+  }
   set twin [odb::dbInst_create $block [$driver getMaster] $name]
   $twin setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $twin setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm A] connect $input_net
   [$twin findITerm X] connect $net
   foreach pin $pins {
     set iterm [$block findITerm $pin]
@@ -101,9 +115,12 @@ proc describe {figures} {
   format "setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, clock drivers over %.2f ns %d, nets within %d%% of a slew or load limit %d" \
     [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slew $capacitance $::clock_slew_limit $clock $::near_limit_pct $near
 }
+# A session is clean with hold at 0.06 ns or more: in run r15 the shift
+# session at the fast corner stopped at +0.047 ns, where sign-off read
+# -0.016 ns at scan_out[0].
 proc clean {figures} {
   lassign $figures setup hold slew capacitance clock near
-  expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $clock == 0 && $near == 0}
+  expr {$setup >= 0 && $hold >= 0.06e-9 && $slew == 0 && $capacitance == 0 && $clock == 0 && $near == 0}
 }
 set report [open $report_dir/eco_${mode}_$corner.txt w]
 set current [figures]
