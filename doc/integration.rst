@@ -1,7 +1,7 @@
 Ranomafana-DERS integration
 ===========================
 
-``ranomafana_ders`` is delivered as one hard block in IHP SG13G2. It measures 1850.40 x 1428.84 um with its origin at the lower-left corner, holds nine RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, and uses Metal1 to TopMetal1. TopMetal2 is left to the chip. This document gives what the chip must provide to the block and what it may assume of it. Port behaviour is specified in the Ranomafana-DERS interface document. Figures of the layout are those of run r13, the routed run of commit e047f8c.
+``ranomafana_ders`` is delivered as one hard block in IHP SG13G2. It measures 1850.40 x 1428.84 um with its origin at the lower-left corner, holds nine RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, and uses Metal1 to TopMetal1. TopMetal2 is left to the chip. This document gives what the chip must provide to the block and what it may assume of it. Port behaviour is specified in the Ranomafana-DERS interface document. Figures of the layout are those of run r13, the routed run of commit e047f8c, unless they name another. Release 1.0 (run r15, commit c9f7cdb) has the same floorplan, pins, supply straps and placement, and its own clock tree and routing.
 
 Pins
 ----
@@ -336,9 +336,9 @@ Each SDC is written by ``write_sdc``, so it sources nothing. Sign-off times one 
 
 Ports held by case analysis (test_mode and scan_en, and tck or the resets) are written without a reference pin, since their values never change. In shift, test_mode selects the clock of the test mux ahead of the tck reference register, and a fresh timing session that read its delay with the reference pin did not finish within 180 s, against 25 s without it.
 
-``make views-check`` reads the set back in fresh OpenROAD sessions, one corner a session, and compares the worst port slacks with those of the final database within 0.001 ns. It also loads the LEF and the Liberty models as a top would, in a wrapper netlist, at all three corners. With the views written again from run r13's final database, the models and the LEF loaded and linked at every corner, with 240 signal pins in each, and the check passed with a worst difference of 0.0001 ns.
+``make views-check`` reads the set back in fresh OpenROAD sessions, one corner a session, and compares the worst port slacks with those of the final database within 0.001 ns. It also loads the LEF and the Liberty models as a top would, in a wrapper netlist, at all three corners. On the layout of run r15 (release 1.0), with the views written by commit d2ba23d, the models and the LEF loaded and linked at every corner, with 240 signal pins in each and no obstruction over a pin, and the check passed with every slack pair equal to 0.1 ps.
 
-.. list-table:: Port slacks read back, run r13 final database (ns)
+.. list-table:: Port slacks read back, run r15 final database (ns)
    :header-rows: 1
 
    * - mode
@@ -349,37 +349,39 @@ Ports held by case analysis (test_mode and scan_en, and tck or the resets) are w
      - outputs, views
    * - food
      - slow, setup
-     - 0.6084
-     - 0.6084
-     - 1.5231
-     - 1.5231
+     - 0.5309
+     - 0.5309
+     - 1.4821
+     - 1.4821
    * - food
      - fast, hold
-     - 0.1188
-     - 0.1188
-     - 1.0754
-     - 1.0754
+     - 0.2150
+     - 0.2150
+     - 0.9045
+     - 0.9045
    * - baggage
      - slow, setup
-     - 2.7987
-     - 2.7987
-     - 3.7134
-     - 3.7134
+     - 2.7212
+     - 2.7212
+     - 3.6724
+     - 3.6724
    * - baggage
      - fast, hold
-     - 0.1188
-     - 0.1188
-     - 1.0754
-     - 1.0754
+     - 0.2150
+     - 0.2150
+     - 0.9045
+     - 0.9045
    * - shift
      - slow, setup
-     - 7.2342
-     - 7.2342
-     - 12.3076
-     - 12.3076
+     - 7.2205
+     - 7.2205
+     - 12.1332
+     - 12.1332
    * - shift
      - fast, hold
-     - 0.1173
-     - 0.1172
-     - 0.1977
-     - 0.1978
+     - 0.1781
+     - 0.1781
+     - -0.0387
+     - -0.0387
+
+The negative output hold in shift is the release layout's miss at scan_out[0], which the views reproduce. The chip must allow for it when it times the scan outputs at the fast corner, until a layout without it is delivered.

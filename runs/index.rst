@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off command. Timing is at the slow corner in food mode unless the row says otherwise, and before the clock tree it uses ideal clocks and placement parasitics. Records of the runs that decided something are beside this file, and signoff.csv holds the main figures of the last whole sign-off run, written by ``signoff run --record`` (run r13).
+Each row is one run of the flow or of the sign-off command. Timing is at the slow corner in food mode unless the row says otherwise, and before the clock tree it uses ideal clocks and placement parasitics. Records of the runs that decided something are beside this file, and signoff.csv holds the main figures of the last whole sign-off run, written by ``signoff run --record`` (run r15).
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,30 @@ Each row is one run of the flow or of the sign-off command. Timing is at the slo
      - 0 router violations, 0 antenna
      - 779,463 cell area in the final database (sign-off figure)
      - r13_closure.rst
+   * - faults on the r13 build
+     - planted faults, ``signoff run --only faults`` and the three release faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - faults_r13.rst
+   * - r14, tree trials on r13's placement
+     - clock tree (five trials), typical-corner ECO session on r13's routed database
+     - not recorded
+     - not recorded
+     - not recorded
+     - n/a
+     - n/a
+     - not recorded
+     - r14_tree_trials.rst
+   * - r15, release 1.0, make signoff of a clean checkout and signoff run --release
+     - GDS, whole sign-off (fails slack, clocks, electrical), own checks pass
+     - +0.227 (sign-off, food slow; baggage +2.580, shift +7.171)
+     - 0
+     - -0.016 (shift, fast, scan_out[0])
+     - 0
+     - 0 router violations, 0 antenna
+     - 779,129 cell area in the final database (sign-off figure)
+     - r15_release.rst, r15_idle_power.rst, r15_clock_switch.rst

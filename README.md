@@ -6,55 +6,58 @@ Ranomafana-DERS is the dual-energy co-registration resampler of a line-scan X-ra
 
 ## Status
 
-The design is not signed off. The closure pass, run r13, a `make signoff` of a clean checkout of commit e047f8c (runs/r13_closure.rst), passes every check of the sign-off command but record, which compares with run r10's figures that this pass set out to move, and a `signoff run --record` of the same build wrote the new runs/signoff.csv. Idle power is now 8.37% of full load against 15%. Two clock targets are missed, and both stand in signoff/pending. The clk_core insertion delay misses its limit at one sink, 2.742 ns against 2.7 ns, and with it the skew (0.6205 ns against 0.6), because the ECO's clock-slew repair gave that sink a buffer stage of its own. The switching phase, now measured at every clk_core sink rather than at one probe flop, is 4.285 ns against 4.3 ns at 73 sinks behind the tracker position table's write-enable gates. The figures below come from r13 unless the row names another run.
+This is release 1.0 (doc/release.rst). The design is not signed off. The release run, run r15, is a `make signoff` of a clean checkout of commit c9f7cdb with an empty build folder, followed by `signoff run --release` on the same build (runs/r15_release.rst). It ended `SIGNOFF FAIL ranomafana_ders (not signed off): 26 passed; failed: slack, clocks, electrical, record`. Every clock target of the specification that the project's own checks measure is now met with margin, and the own checks pass, but the layout breaks three of the command's checks, each at one place:
 
-| target | limit | measured | where |
+- clk_det port skew, 0.995 ns against 0.5 ns at the slow corner (15 of 68 port registers). The change that put a buffer beside the clk_core write-enable gates also took the FIFO's write-enable gates off the balance list, so their trees and the ungated FIFO port registers were left 1 ns apart.
+- Fanout 9 against 8 on one clock tree buffer, clkbuf_2_2_0_clock_band_net13679, to which the ECO's twin driver added a load.
+- Output hold in shift at the fast corner, -0.016 ns from u_regs.read_address[10] to scan_out[0], where the ECO's own session read +0.047 ns and repaired nothing.
+
+The fixes for all three are committed after the release run and checked at the tree stage only (commit c17c572). They are not built through routing, so the release's layout is the one described here. Each stands in signoff/pending until a full run passes. The record bar also failed, because this layout moved setup slack and excepted endpoints from r13's figures; a `signoff run --record` of the same build renewed runs/signoff.csv.
+
+| target | limit | r15 | where |
 |---|---|---|---|
-| throughput | 1,024 clk_core cycles per 1,024-pair line | 1,024 | bench `test=workload` in the sign-off run |
-| setup, food, baggage, shift | no negative slack at the slow, typical and fast corners | worst +0.050 ns (food, slow), baggage +2.631, shift +7.186 | signoff slack, extracted parasitics |
-| hold, every mode | no negative slack at the slow, typical and fast corners | worst +0.058 ns (fast) | signoff slack |
-| clk_core insertion delay | at most 2.7 ns, slow corner | 2.742 ns food, 2.747 ns baggage at one sink, missed; 2.592 ns at the next | `make clock-report` (open) |
-| skew within clk_core and to clk_reg | at most 0.6 ns | 0.6205 ns, missed (0.47 ns without the one sink) | `make clock-report` (open) |
-| clock pin slew | at most 150 ps at the typical corner | 105.5 ps | signoff clocks |
-| clk_core phase during switches | at least 4.3 ns at every clk_core sink | 4.285 ns (slow), 73 of 4,569 sinks under the limit, missed; 4.323 ns (fast) | `make mux-phases` (open) |
-| idle standard-cell power over full load, food | at most 15% | 8.37% (3.155 mW against 37.688 mW) | `make idle-power` |
-| static IR drop per rail | at most 3% | 0.101% | signoff ir, sources at the TopMetal2 crossings |
+| throughput | 1,024 clk_core cycles per 1,024-pair line | 1,024 | bench `test=workload` |
+| setup, food, baggage, shift | no negative slack at the slow, typical and fast corners | worst +0.227 ns (food, slow), baggage +2.580, shift +7.171 | signoff slack |
+| hold, every mode | no negative slack at the slow, typical and fast corners | -0.016 ns (shift, fast, scan_out[0]), missed; food and baggage +0.050 ns | signoff slack (open) |
+| clk_core insertion delay | at most 2.7 ns, slow corner | 2.552 ns food, 2.547 ns baggage | `make clock-report` |
+| skew within clk_core and to clk_reg | at most 0.6 ns | 0.503 ns | `make clock-report` |
+| port register skew | at most 0.5 ns a clock | clk_core 0.207, clk_reg 0.120, clk_det 0.995 ns, missed | signoff clocks (open) |
+| clock pin slew | at most 150 ps at the typical corner | 103.2 ps | signoff clocks |
+| fanout | Liberty limit of 8 | one pin at 9, missed | signoff electrical (open) |
+| clk_core phase during switches | at least 4.3 ns at every clk_core sink | 4.328 ns (slow, high and low), 4.335 ns (fast), 4,569 sinks | `make mux-phases`, runs/r15_clock_switch.rst |
+| idle standard-cell power over full load, food | at most 15% | 8.74% (3.304 mW against 37.821 mW) | `make idle-power`, runs/r15_idle_power.rst |
+| static IR drop per rail | at most 3% | 0.122% | signoff ir |
 | TopMetal2 | no shape | none | `make tm2-check` |
 | die area | at most 2,650,000 um2, frozen outline | 2,643,926 um2 (1850.40 x 1428.84 um) | signoff goals |
-| slew, load, port buffers | Liberty limits, a buffer at every port that switches | no pin over a limit, every switching port buffered | signoff electrical |
 | clock-domain crossings | every scheme's structure | 11 of 11 items pass | signoff crossings |
-| size | 32,000 cells after synthesis (TAPS 2, doc/plan.rst), locked ceiling 62,000 | 31,684 cells, buffers and ties aside; 41,565 placed | signoff size |
-| starting utilization | 54% | 53.3% at synthesis, 57.3% after placement and repair | `make check` |
+| size | 32,000 cells after synthesis (TAPS 2, doc/plan.rst), locked ceiling 62,000 | 31,684 cells, buffers and ties aside; 41,373 placed | signoff size |
+| starting utilization | 54% | 53.3% at synthesis | `make check` |
 | scan | 8 balanced chains | 8 x 844, 24 lockup latches, every chain shifts | `make scan-flush` |
-| reset | no control output unknown after reset | 0 of 678 samples unknown (final netlist, Icarus) | `make reset-xcheck` |
+| reset | no control output unknown after reset | 0 of 678 samples unknown | `make reset-xcheck` |
 | coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | signoff mutants |
-| routing, antennas, DRC, LVS | clean | routing, antenna and LVS pass; DRC pass (density not checked by the command) | signoff |
+| planted faults | each caught | 21 of 21, the three release faults among them | signoff faults |
+| routing, antennas, DRC, LVS | clean | pass | signoff |
+| hand-off views | read back with the database's port slacks | views of commit c9f7cdb failed (shift SDC); views written by commit d2ba23d on the same layout pass, 12 slack pairs equal | `make views-check` |
 
-Sign-off inside the make run ended `SIGNOFF FAIL ranomafana_ders (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults`, with the record failing on excepted_endpoints (1,602 against 1,606), power (54.454 against 56.397 mW) and setup slack (0.050 against 0.328 ns). The run with `--record` from the project folder, which compares the lock, ended `SIGNOFF PASS ranomafana_ders: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` and wrote runs/signoff.csv. That verdict covers the command's checks; the project's clock-report and mux-phases checks fail, so the design does not meet every target of the specification.
+Open, in signoff/pending: the three checks above, as `slack`, `clocks` and `electrical` rows, with their causes and fixes.
 
-Open, in signoff/pending:
-
-- Insertion delay and skew, at one sink (runs/r13_closure.rst). The ECO's slew repair at the typical corner, aimed at 130 ps this pass to leave margin under 150 ps, split a leaf's slow pins onto a new buf_8 below u_gate_read_lo's latest tree, which adds 0.21 ns at u_interp_lo.coefficient[8]. The repair has to move such pins to a neighbouring leaf or rebuild the wire instead.
-
-- Switching phase at 73 clk_core sinks (runs/r13_closure.rst, runs/r11_idle_power_and_tree.rst). Each sits on a tree that the tree builder grew below a write-enable gate of the tracker's position table; the gate drives the tree's long first wire itself and rises slower than it falls. A buffer beside each such gate, or balance buffers chosen by their tree's phases (tried at the tree stage in r11), is the next step. Three changes were made or tried in this pass (buf_8 balance with a buf_2 after root gates, buf_2 balance with a leaf buffer below small gates, balance chosen by phase); the second is the built one and reads 4.302 ns at its tree stage and 4.285 ns once extracted.
-
-Margins asked for and not reached in this pass:
-
-- Insertion delay: about 2.55 ns was the aim; the tree stage gave 2.594 ns, and sign-off reads 2.592 ns at the latest sink other than the one above. Most of it is distance: a gated branch leaves the root gates at the die centre at 1.06 ns and needs two repeaters and a band buffer to reach its channel (runs/r11_idle_power_and_tree.rst).
+Closed since run r13: insertion delay and skew (2.742 ns and 0.6205 ns in r13, one sink behind the ECO's slow-pin split), and the switching phase (4.285 ns at 73 sinks in r13). The phase now has margin at both edges: the NANDs inside the clock switches are sized up, a buf_16 drives the tree of each clk_core write-enable gate that the tree builder grows, and each balance buffer is chosen by the phases of its tree (runs/r14_tree_trials.rst).
 
 Listed weaknesses:
 
-- The setup slack in food mode at the slow corner is +0.050 ns (r10: +0.328 ns).
-- The clk_reg sinks, which see one clk_core high phase through the divider gate and a write-enable gate, have a shortest high phase of 4.256 ns at the slow corner; they are reported by mux-phases and not held to the specification's clk_core limit.
-- One mutant of r13's draw survives: the missing reset of `u_tracker.start`. The draw no longer holds the missing reset of `u_mapper.column_probe`, which survived in r10. tb/formal shows that after each reset both registers are reloaded before any flop reads them (readers.py on the flattened RTL, reload.sby proved by abc pdr), so both mutants are equivalent to the design. The sign-off command has no way to take the proof, so such a mutant stays a survivor in its count. The STATUS write-1-to-clear qualifier, which survived in r10, is caught by `test=errors`.
-- RTL simulation from random register values passes 144 of 144 runs (tb/random_starts.sh) since each run now holds test_mode high over its first rst_n pulse, so the reset nets fall with rst_n as the hardware's level reset does; before, 29 of 144 failed because a reset synchronizer could start at 0 and give the RTL's asynchronous resets no edge.
-- excepted_endpoints moves with the number of antenna diodes on excepted nets (runs/r11); its 2% record bar will fail whenever routing changes that count.
-- The bench passes with the planted DR-13 fault (rst_n no longer clears the tck-side enable of the test switch), which shows only when that enable powers up high. tb/random_starts.sh catches it in 72 of 144 runs (clk_core did not start after rst_n), so that script is the fault's check in the sign-off configuration.
+- The clk_reg sinks see one clk_core high phase through the divider gate, and read 4.299 ns at the slow corner. They are reported by mux-phases and not held to the specification's clk_core limit.
+- The hand-off SDC carries one reference register for each port clock. Hold at the slow corner therefore reads up to 24.7 ps off the database's (doc/integration.rst, section Hand-off views).
+- One mutant of the draw survives: the missing reset of `u_tracker.start`. tb/formal shows that after each reset it is reloaded before any flop reads it, so the mutant is equivalent to the design; the sign-off command cannot take the proof and counts it as a survivor.
+- The testbench does not catch the DR-13 fault (the tck-side enable not cleared by rst_n). The random-start runs of tb/random_starts.sh do, in 72 of 144 runs, and its planted fault is judged by them.
+- excepted_endpoints moves with the number of antenna diodes on excepted nets (runs/r11), so its 2% record bar fails whenever routing changes that count.
+- The release runs of the sign-off command ran from clones without the locked limits beside them, so they read the lock as not applicable. The lock is compared in the project folder and by CI.
 
-The project's own checks (`make checks`) pass on the final layout of r13 except clock-report and mux-phases. Sign-off itself is the `signoff` command; the project's checks cover only what it does not measure.
+Sign-off itself is the `signoff` command; the project's own checks cover only what it does not measure. The RTL is frozen at commit fb9627c, and one change has been made since, for the idle-power report of run r10 (commit acf9533).
 
-RTL freeze: the RTL is frozen at commit fb9627c. From then on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. One such change was made, for the idle-power report of run r10: the FIFO takes a beat only while det_valid is high (commit acf9533).
+## Hand-off views
+
+`make views` builds the hand-off set from the final database into the build folder: final.gds (with the SRAM layouts merged), final.v and final_supply.v, the abstract LEF, Liberty and SPEF at the slow, typical and fast corners, and one SDC for each mode. `make views-check` reads them back in fresh OpenROAD sessions and compares the block's port slacks with the database's. doc/integration.rst gives what the chip must provide around the block. Nothing of the views is committed.
 
 ## Tools
 
