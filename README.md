@@ -6,7 +6,7 @@ Ranomafana-DERS is the dual-energy co-registration resampler of a line-scan X-ra
 
 ## Status
 
-This is release 1.0 (doc/release.rst). The design is not signed off. The release run, run r15, is a `make signoff` of a clean checkout of commit c9f7cdb with an empty build folder, followed by `signoff run --release` on the same build (runs/r15_release.rst). It ended `SIGNOFF FAIL ranomafana_ders (not signed off): 26 passed; failed: slack, clocks, electrical, record`. Every clock target of the specification that the project's own checks measure is now met with margin, and the own checks pass, but the layout breaks three of the command's checks, each at one place:
+This is release 1.0 (doc/release.rst). The design is not signed off. The release run, run r15, is a `make signoff` of a clean checkout of commit c9f7cdb with an empty build folder, followed by `signoff run --release` on the same build (runs/r15_release.rst). It ended `SIGNOFF FAIL ranomafana_ders (not signed off): 26 passed; failed: slack, clocks, electrical, record`. Every clock target of the specification that the project's own checks measure is now met with margin, and the own checks pass on the release layout (views-check with the view writer committed after the release, since the release commit's shift SDC did not finish a timing session). The layout breaks three of the command's checks, each at one place:
 
 - clk_det port skew, 0.995 ns against 0.5 ns at the slow corner (15 of 68 port registers). The change that put a buffer beside the clk_core write-enable gates also took the FIFO's write-enable gates off the balance list, so their trees and the ungated FIFO port registers were left 1 ns apart.
 - Fanout 9 against 8 on one clock tree buffer, clkbuf_2_2_0_clock_band_net13679, to which the ECO's twin driver added a load.
