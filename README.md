@@ -51,7 +51,7 @@ Listed weaknesses:
 - One mutant of the draw survives: the missing reset of `u_tracker.start`. tb/formal shows that after each reset it is reloaded before any flop reads it, so the mutant is equivalent to the design; the sign-off command cannot take the proof and counts it as a survivor.
 - The testbench does not catch the DR-13 fault (the tck-side enable not cleared by rst_n). The random-start runs of tb/random_starts.sh do, in 72 of 144 runs, and its planted fault is judged by them.
 - excepted_endpoints moves with the number of antenna diodes on excepted nets (runs/r11), so its 2% record bar fails whenever routing changes that count.
-- The release runs of the sign-off command ran from clones without the locked limits beside them, so they read the lock as not applicable. The lock is compared in the project folder and by CI.
+- The release runs of the sign-off command ran from clones without the locked limits beside them, so they read the lock as not applicable. The lock was last compared, and passed, by r13's record run from the project folder; the locked file has not changed since.
 
 Sign-off itself is the `signoff` command; the project's own checks cover only what it does not measure. The RTL is frozen at commit fb9627c, and one change has been made since, for the idle-power report of run r10 (commit acf9533).
 
