@@ -78,15 +78,49 @@ proc twin_clock_driver {driver pins name} {
   }
   # The twin is one more load on its driver's net, and the kit's fanout limit
   # is 8: in run r15 a twin gave a tree buffer its ninth load. Where there is
-  # no room, the slow pins get a buf_8 below their driver instead.
+  # no room, the slow pins move to the nearest sibling buffer that has room,
+  # which keeps their stage count, and only without one get a buf_8 below
+  # their driver.
   set input_net [[$driver findITerm A] getNet]
   set loads 0
+  set siblings {}
   foreach iterm [$input_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set sibling [$iterm getInst]
+    if {$sibling ne $driver && [string match sg13g2_buf_* [[$sibling getMaster] getName]]} {
+      lappend siblings $sibling
     }
   }
   if {$loads >= 8} {
+    set nearest {}
+    foreach sibling $siblings {
+      set sibling_loads 0
+      foreach iterm [[[$sibling findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr sibling_loads
+        }
+      }
+      if {$sibling_loads + [llength $pins] > 8} {
+        continue
+      }
+      lassign [[$sibling findITerm X] getAvgXY] found sibling_x sibling_y
+      set distance [expr {abs($sibling_x / double($dbu) - $x) + abs($sibling_y / double($dbu) - $y)}]
+      if {$nearest eq {} || $distance < [lindex $nearest 1]} {
+        set nearest [list $sibling $distance]
+      }
+    }
+    if {$nearest ne {}} {
+      set net [[[lindex $nearest 0] findITerm X] getNet]
+      foreach pin $pins {
+        set iterm [$block findITerm $pin]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      return
+    }
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] -buffer_name $name -net_name ${name}_net
     return
   }

@@ -109,7 +109,7 @@ Fanout. The ECO's twin driver is one more load on the net of the buffer it copie
 
 Output hold in shift. The ECO session for shift at the fast corner read +0.047 ns, called it clean and repaired nothing, while sign-off read -0.016 ns on the path from the chain end u_regs.read_address[10] to scan_out[0].
 
-Fixes made after this run and not yet built through routing: the gates go back on the balance list (checked at the tree stage, trial gd300f from this run's placement: 175 leaf trees balanced, clk_det at 2.40 to 2.52 ns, clk_core unchanged at 2.519 ns), the twin is placed only where its driver has room under the fanout limit and the old split is kept otherwise, and an ECO session ends clean only with hold at 0.06 ns or more.
+Fixes made after this run and not yet built through routing: the gates go back on the balance list (checked at the tree stage, trial gd300f from this run's placement: 175 leaf trees balanced, clk_det at 2.40 to 2.52 ns, clk_core unchanged at 2.519 ns), the twin is placed only where its driver has room under the fanout limit, and otherwise the slow pins move to the nearest sibling buffer with room (the typical-corner ECO session on this run's routed database then ends clean, with no clock buffer over 8 loads against 9 in r15, and adds no buffer stage), and an ECO session ends clean only with hold at 0.06 ns or more.
 
 Not checked
 -----------
