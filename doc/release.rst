@@ -8,7 +8,7 @@ Verdict
 
 The release run ended ``SIGNOFF FAIL ranomafana_ders (not signed off): 26 passed; failed: slack, clocks, electrical, record``, so release 1.0 is not signed off. Three checks of the sign-off command fail, each at one place: the clk_det port register skew (0.995 ns against 0.5 ns), the fanout of one clock tree buffer (9 against 8) and the output hold of scan_out[0] in shift at the fast corner (-0.016 ns). The record failed on figures that this layout moved from run r13's, and a ``signoff run --record`` of the same build renewed runs/signoff.csv. Every planted fault (21 of 21) was caught, and every own check passes on the release layout. views-check failed with the views of the release commit, whose shift SDC did not finish a timing session, and passes with the view writer of commit d2ba23d on the same layout.
 
-The fixes for the three misses are committed after the release (commit c17c572) and checked at the tree stage only. They stand in signoff/pending until a full run builds them.
+The fixes for the three misses are committed after the release (commits c17c572 and 25df180). The balance fix was checked at the tree stage and the fanout fix in one ECO session on the release run's routed database; the hold fix was not run. They stand in signoff/pending until a full run builds them.
 
 Figures
 -------

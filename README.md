@@ -12,7 +12,7 @@ This is release 1.0 (doc/release.rst). The design is not signed off. The release
 - Fanout 9 against 8 on one clock tree buffer, clkbuf_2_2_0_clock_band_net13679, to which the ECO's twin driver added a load.
 - Output hold in shift at the fast corner, -0.016 ns from u_regs.read_address[10] to scan_out[0], where the ECO's own session read +0.047 ns and repaired nothing.
 
-The fixes for all three are committed after the release run and checked at the tree stage only (commit c17c572). They are not built through routing, so the release's layout is the one described here. Each stands in signoff/pending until a full run passes. The record bar also failed, because this layout moved setup slack and excepted endpoints from r13's figures; a `signoff run --record` of the same build renewed runs/signoff.csv.
+The fixes for all three are committed after the release run (commits c17c572 and 25df180). The balance fix was checked at the tree stage and the fanout fix in one ECO session on the release run's routed database; the hold fix was not run. They are not built through routing, so the release's layout is the one described here. Each stands in signoff/pending until a full run passes. The record bar also failed, because this layout moved setup slack and excepted endpoints from r13's figures; a `signoff run --record` of the same build renewed runs/signoff.csv.
 
 | target | limit | r15 | where |
 |---|---|---|---|
