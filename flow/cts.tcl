@@ -484,11 +484,11 @@ close $report
 detailed_placement
 
 # repair
-# The port budgets follow the tree, so the constraints are read again.
+# The port budgets follow the tree, so the constraints are read again, on
+# the estimated wires.
 set ::clock_tree_built 1
-read_mode food
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+read_mode_on_parasitics food
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 # Delay cells are freed for hold repair alone, so that setup repair never

@@ -16,12 +16,11 @@ read_db $out_dir/eco_work.odb
 read_liberty [lindex [set ${corner}_libs] 0]
 read_sram_corrected {} [lindex [set ${corner}_libs] 1]
 set ::clock_tree_built 1
-read_mode $mode
-# In the functional modes scan_en is left free, against their case analysis,
-# so that hold repair sees the shift paths too.
-if {$mode ne "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
+# extracted timing
+# Parasitics come from the stage before, which extracted after writing its
+# database, because extraction drops the router's patches.
+read_spef $out_dir/eco.spef
+read_mode_on_parasitics $mode
 set_dont_use $synth_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjust {
@@ -29,10 +28,6 @@ foreach {layer adjustment} $route_adjust {
 }
 set block [ord::get_db_block]
 
-# extracted timing
-# Parasitics come from the stage before, which extracted after writing its
-# database, because extraction drops the router's patches.
-read_spef $out_dir/eco.spef
 # clock slew
 # Sign-off holds every register and SRAM clock pin to 150 ps at the typical
 # corner, and the tree is built to 130 ps there, because sign-off's
@@ -222,6 +217,7 @@ for {set round 1} {$round <= 2 && ![clean $current]} {incr round} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/eco.spef
   read_spef $out_dir/eco.spef
+  read_mode_on_parasitics $mode
   set current [figures]
   puts $report "round $round: rerouted $touched nets, [describe $current], router violations $router_violations"
   flush $report

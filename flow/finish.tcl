@@ -45,6 +45,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
 read_spef -corner slow $out_dir/final.spef
 read_spef -corner fast $out_dir/final.spef
+read_mode_on_parasitics food 0
 set report [open $report_dir/final.txt w]
 puts $report "setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
 close $report

@@ -39,6 +39,22 @@ proc read_mode {mode} {
   source $::platform_dir/setRC.tcl
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read, so once the tree is built the
+# constraints are read after the wires are estimated or extracted, and again
+# after each new extraction. Read before the parasitics, the shift
+# constraints of run r15 named a register 0.13 ns earlier at the fast corner
+# than sign-off did, and the ECO read +0.047 ns of hold at scan_out[0] where
+# sign-off read -0.016. A second read replaces the port delays. In the
+# functional modes the flow leaves scan_en free, against the case analysis,
+# so that hold repair sees the shift paths too.
+proc read_mode_on_parasitics {mode {free_scan_en 1}} {
+  read_mode $mode
+  if {$free_scan_en && $mode ne "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
 proc sram_instances {} {
   set macros {}
   foreach inst [[ord::get_db_block] getInsts] {

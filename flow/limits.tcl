@@ -40,6 +40,7 @@ proc extracted_near_limit_nets {file} {
   write_spef $::out_dir/eco_limits.spef
   read_spef -corner slow $::out_dir/eco_limits.spef
   read_spef -corner fast $::out_dir/eco_limits.spef
+  read_mode_on_parasitics food 0
   near_limit_nets $file
 }
 

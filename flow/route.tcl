@@ -35,6 +35,7 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/route
 
 # repair
 estimate_parasitics -global_routing
+read_mode_on_parasitics food
 report_worst_slack -max -digits 3 > $report_dir/route_global_before_repair.txt
 report_worst_slack -min -digits 3 >> $report_dir/route_global_before_repair.txt
 global_route -start_incremental
@@ -53,6 +54,7 @@ check_placement -verbose
 # The diodes and their detours cost about 0.25 ns of setup in the first
 # run, so setup is repaired once more.
 estimate_parasitics -global_routing
+read_mode_on_parasitics food
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
@@ -100,6 +102,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/route.spef
 read_spef -corner slow $out_dir/route.spef
 read_spef -corner fast $out_dir/route.spef
+read_mode_on_parasitics food
 set report [open $report_dir/route_detailed.txt w]
 puts $report "setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns, hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns, router violations $router_violations"
 close $report
