@@ -16,9 +16,9 @@ POWER_STAGE ?= final
 
 CHECK_ENV = OUT=$(abspath $(OUT)) SDC_DIR=$(abspath $(SDC_DIR)) RTL_FILES="$(RTL_FILES)"
 
-.PHONY: checks reset-xcheck scan-flush clock-report idle-power idle-power-baggage mux-phases tm2-check views-check records
+.PHONY: checks reset-xcheck scan-flush clock-report idle-power idle-power-baggage mux-phases tm2-check antenna-strict views-check records
 
-checks: reset-xcheck scan-flush clock-report idle-power mux-phases tm2-check views-check
+checks: reset-xcheck scan-flush clock-report idle-power mux-phases tm2-check antenna-strict views-check
 
 reset-xcheck:
 	@$(CHECK_ENV) XCHECK_NETLIST=$(XCHECK_NETLIST) bash checks/reset_xcheck.sh
@@ -41,6 +41,9 @@ mux-phases:
 
 tm2-check:
 	@$(CHECK_ENV) bash checks/tm2_check.sh
+
+antenna-strict:
+	@$(CHECK_ENV) THREADS=$(THREADS) bash checks/antenna_strict.sh
 
 views-check:
 	@$(CHECK_ENV) bash checks/views_readback.sh

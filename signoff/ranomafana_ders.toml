@@ -141,6 +141,14 @@ says = "CHECK tm2-check FAIL"
 needs = ["$build/ranomafana_ders/final.gds"]
 
 [[fault]]
+name = "antenna_diodes_removed"
+build = "$PYTHON_EXE tests/faults/antenna_diodes_removed.py $build/ranomafana_ders/final.gds"
+command = "make antenna-strict BUILD=$build THREADS=4"
+says = "CHECK antenna-strict FAIL"
+needs = ["$build/ranomafana_ders/final.gds"]
+release = true
+
+[[fault]]
 name = "macro_moved"
 build = "ODB=$build/ranomafana_ders/placed.odb openroad -no_init -no_splash -threads 4 -exit tests/faults/macro_moved.tcl"
 command = "make check BUILD=$build THREADS=4 -o $build/ranomafana_ders/placed.odb"
