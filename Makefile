@@ -107,7 +107,8 @@ ci-early: $(OUT)/global.odb
 
 # every stage to GDS, then the sign-off command and the project's own checks
 # The own checks run even when the command fails, and either failure fails the target.
-# A release gives SIGNOFF_FLAGS="--release --record".
+# A release gives SIGNOFF_FLAGS=--release. The command refuses --record beside
+# --release: the record is written by a run of its own, signoff run --record.
 SIGNOFF_FLAGS ?=
 signoff: $(OUT)/final.gds views
 	@status=0; \
