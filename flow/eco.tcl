@@ -19,7 +19,7 @@ set ::clock_tree_built 1
 # extracted timing
 # Parasitics come from the stage before, which extracted after writing its
 # database, because extraction drops the router's patches.
-read_spef $out_dir/eco.spef
+read_spef [corner_spef $out_dir/eco.spef $corner]
 read_mode_on_parasitics $mode
 set_dont_use $synth_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -216,7 +216,7 @@ for {set round 1} {$round <= 2 && ![clean $current]} {incr round} {
   write_db $out_dir/eco_work.odb
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/eco.spef
-  read_spef $out_dir/eco.spef
+  read_spef [corner_spef $out_dir/eco.spef $corner]
   read_mode_on_parasitics $mode
   set current [figures]
   puts $report "round $round: rerouted $touched nets, [describe $current], router violations $router_violations"

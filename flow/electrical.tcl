@@ -136,3 +136,25 @@ proc destroy_changed_wires {signatures} {
   }
   return $touched
 }
+
+# corner parasitics
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and by
+# 0.88 at the fast one (its SPEF's C_UNIT), so an ECO session reads a copy of
+# the extraction scaled the same way. Read unscaled, the slow session of run
+# r17 ended with +0.442 ns of setup, and sign-off then read -0.095 ns from
+# map_write to u_regs.sticky[5], a path of small cells on long wires.
+set capacitance_scale {slow 1.12 typ 1 fast 0.88}
+proc corner_spef {spef corner} {
+  set in [open $spef]
+  set text [read $in]
+  close $in
+  set scale [dict get $::capacitance_scale $corner]
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+    utl::error FLW 62 "no line '*C_UNIT 1 PF' in $spef"
+  }
+  set copy [file rootname $spef]_$corner.spef
+  set out [open $copy w]
+  puts -nonewline $out $text
+  close $out
+  return $copy
+}

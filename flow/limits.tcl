@@ -38,8 +38,8 @@ proc extracted_near_limit_nets {file} {
   write_db $::out_dir/eco_work.odb
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::out_dir/eco_limits.spef
-  read_spef -corner slow $::out_dir/eco_limits.spef
-  read_spef -corner fast $::out_dir/eco_limits.spef
+  read_spef -corner slow [corner_spef $::out_dir/eco_limits.spef slow]
+  read_spef -corner fast [corner_spef $::out_dir/eco_limits.spef fast]
   read_mode_on_parasitics food 0
   near_limit_nets $file
 }
