@@ -5,6 +5,14 @@
 # its centre. SRAM pins take clusters of at most 4: a tie cell drives weakly,
 # and at fanout 8 four SRAM bit-mask pins slewed 0.403 ns at the fast corner
 # against the SRAM's 0.38 ns limit (run r09).
+# SRAM pins are clustered one SRAM at a time, and each of their tie cells gets
+# an antenna diode beside it. In run r15 a cluster took two bit-mask pins of
+# each of two SRAMs 600 um apart (1.6 mm of wire), and the stricter reading of
+# the kit's antenna deck found ratios of 203 to 256 against 200 at SRAM pins
+# on three tie nets: the SRAM's own wiring behind a test-address pin gives a
+# ratio of about 210 by itself, and a tie cell's output counted as no diode
+# there. OpenROAD's antenna check takes the tie cell's diffusion as
+# protection and repairs none of them.
 set tie_fanout 8
 set sram_tie_fanout 4
 
@@ -66,9 +74,21 @@ proc cluster_tie_cells {master_name pin_name} {
     incr old_count
   }
 
+  set sram_groups [dict create]
+  foreach point $sram_points {
+    dict lappend sram_groups [[[lindex $point 0] getInst] getName] $point
+  }
+  set clusters [lmap cluster [tie_clusters $points $::tie_fanout] {list $cluster 0}]
+  dict for {macro group} $sram_groups {
+    foreach cluster [tie_clusters $group $::sram_tie_fanout] {
+      lappend clusters [list $cluster 1]
+    }
+  }
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
   set index 0
-  set clusters [concat [tie_clusters $points $::tie_fanout] [tie_clusters $sram_points $::sram_tie_fanout]]
-  foreach cluster $clusters {
+  set diodes 0
+  foreach entry $clusters {
+    lassign $entry cluster at_sram
     if {[llength $cluster] == 0} {
       continue
     }
@@ -85,11 +105,20 @@ proc cluster_tie_cells {master_name pin_name} {
       incr y $point_y
     }
     set count [llength $cluster]
-    $inst setLocation [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count - [$master getHeight] / 2}]
+    set x [expr {$x / $count - [$master getWidth] / 2}]
+    set y [expr {$y / $count - [$master getHeight] / 2}]
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    if {$at_sram} {
+      set diode [odb::dbInst_create $block $diode_master ${name}_diode]
+      [$diode findITerm A] connect $net
+      $diode setLocation [expr {$x + [$master getWidth]}] $y
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
     incr index
   }
-  utl::report "$master_name: [llength $points] loads and [llength $sram_points] SRAM pins, $old_count cells before, $index after"
+  utl::report "$master_name: [llength $points] loads and [llength $sram_points] SRAM pins in [dict size $sram_groups] SRAMs, $old_count cells before, $index after, $diodes antenna diodes at SRAM tie nets"
 }
 
 cluster_tie_cells {*}$tie_low
