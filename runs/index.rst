@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off command. Timing is at the slow corner in food mode unless the row says otherwise, and before the clock tree it uses ideal clocks and placement parasitics. Records of the runs that decided something are beside this file, and signoff.csv holds the main figures of the last whole sign-off run, written by ``signoff run --record`` (run r15).
+Each row is one run of the flow or of the sign-off command. Timing is at the slow corner in food mode unless the row says otherwise, and before the clock tree it uses ideal clocks and placement parasitics. Records of the runs that decided something are beside this file, and signoff.csv holds the main figures of the last whole sign-off run, written by ``signoff run --record`` (run r17).
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +159,39 @@ Each row is one run of the flow or of the sign-off command. Timing is at the slo
      - 0 router violations, 0 antenna
      - 779,129 cell area in the final database (sign-off figure)
      - r15_release.rst, r15_idle_power.rst, r15_clock_switch.rst
+   * - r16, make signoff of a clean checkout of 402055e
+     - stopped in the ECO stage (the session ended); its routed database served no decision
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
+   * - r17a, make signoff of a clean checkout of d3e9b24 (first pass of r17)
+     - GDS, sign-off stopped after its timing checks
+     - -0.095 (sign-off, food slow, map_write to u_regs.sticky[5])
+     - -0.095
+     - passes (shift fast output hold, clk_det port skew and fanout pass)
+     - 0
+     - 0 router violations; antenna-strict 249.0 against 200
+     - not recorded
+     - r17_closure.rst
+   * - r17, closure run, make signoff of a clean checkout, final build of 44174f7
+     - GDS, signoff run --record, own checks
+     - +0.311 (sign-off, food slow; baggage +2.645, shift +7.180)
+     - 0
+     - +0.014 (shift, fast, scan_out[2])
+     - 0
+     - 0 router violations, DRC and LVS pass; antenna-strict 249.0 against 200
+     - 780,889 cell area in the final database (sign-off figure)
+     - r17_closure.rst
+   * - r18, tie cells with antenna diodes (bf23d13), beside r17
+     - GDS, whole sign-off (fails one setup endpoint without the ECO's parasitic scale, and stale pending rows)
+     - -0.147 (sign-off, food slow, same endpoint as r17a)
+     - -0.147
+     - passes
+     - 0
+     - 0 router violations, DRC and LVS pass; antenna-strict 229.4 against 200
+     - 2,065,523 at placement
+     - r18_antenna_trial.rst
