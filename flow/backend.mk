@@ -15,8 +15,8 @@ views: $(OUT)/final.gds $(OUT)/final.v $(OUT)/final_supply.v $(OUT)/$(DESIGN).le
 
 # content stamps
 $(OUT)/cts.sha256: $(OUT)/placed.odb flow/cts.tcl $(BACKEND_TCL) FORCE
-$(OUT)/route.sha256: $(OUT)/cts.odb flow/route.tcl $(BACKEND_TCL) FORCE
-$(OUT)/eco.sha256: $(OUT)/route.odb flow/eco.tcl flow/limits.tcl flow/electrical.tcl flow/backend.mk $(BACKEND_TCL) FORCE
+$(OUT)/route.sha256: $(OUT)/cts.odb flow/route.tcl flow/sram_diodes.tcl $(BACKEND_TCL) FORCE
+$(OUT)/eco.sha256: $(OUT)/route.odb flow/eco.tcl flow/limits.tcl flow/electrical.tcl flow/sram_diodes.tcl flow/backend.mk $(BACKEND_TCL) FORCE
 $(OUT)/final.sha256: $(OUT)/eco.odb flow/finish.tcl $(BACKEND_TCL) FORCE
 $(OUT)/gds.sha256: $(OUT)/final.odb flow/stream.py FORCE
 VIEW_TCL := flow/views.tcl $(BACKEND_TCL) $(SDC_DIR)/common.tcl

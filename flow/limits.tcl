@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] sram_views.tcl]
 source [file join [file dirname [info script]] electrical.tcl]
+source [file join [file dirname [info script]] sram_diodes.tcl]
 
 # antennas and extracted limits, the last session of the ECO stage
 # Antenna diodes add load and can send a net round a detour, so after the
@@ -34,6 +35,21 @@ proc repair_antennas_routed {} {
     }
   }
 }
+# legalises the cells that an edit added, destroys the wires of each net whose
+# pins changed or moved, and routes them again
+proc route_changes {signatures tag} {
+  detailed_placement
+  set touched [destroy_changed_wires $signatures]
+  global_route -end_incremental -congestion_report_file $::report_dir/eco_${tag}_congestion.rpt
+  if {$touched > 0} {
+    detailed_route -output_drc $::report_dir/limits_drc.rpt -verbose 1
+    if {[detailed_route_num_drvs] > 0} {
+      utl::error FLW 74 "routing after the $tag edit left [detailed_route_num_drvs] violations, see $::report_dir/limits_drc.rpt"
+    }
+  }
+  supply_connections
+  return $touched
+}
 proc extracted_near_limit_nets {file} {
   write_db $::out_dir/eco_work.odb
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
@@ -44,22 +60,21 @@ proc extracted_near_limit_nets {file} {
   near_limit_nets $file
 }
 
+# SRAM input diodes again, for the nets that the ECO's buffers split
+set signatures [net_signatures]
+global_route -start_incremental
+set sram_diodes_added [sram_input_diodes]
+route_changes $signatures diodes
 repair_antennas_routed
 set near_nets [extracted_near_limit_nets $report_dir/eco_limits_before.txt]
 set report [open $report_dir/eco_limits.txt w]
+puts $report "SRAM input diodes added after the ECO: $sram_diodes_added"
 puts $report "nets within $near_limit_pct% of a slew or load limit after antenna repair: [llength $near_nets]"
 if {[llength $near_nets] > 0} {
   set signatures [net_signatures]
   global_route -start_incremental
   buffer_near_limit_nets $near_nets limit
-  detailed_placement
-  set touched [destroy_changed_wires $signatures]
-  global_route -end_incremental -congestion_report_file $report_dir/eco_limits_congestion.rpt
-  detailed_route -output_drc $report_dir/limits_drc.rpt -verbose 1
-  if {[detailed_route_num_drvs] > 0} {
-    utl::error FLW 74 "routing after the limit buffers left [detailed_route_num_drvs] violations, see $report_dir/limits_drc.rpt"
-  }
-  supply_connections
+  set touched [route_changes $signatures limits]
   repair_antennas_routed
   set near_nets [extracted_near_limit_nets $report_dir/eco_limits_after.txt]
   puts $report "buffered beside their drivers, $touched nets rerouted; after: [llength $near_nets]"

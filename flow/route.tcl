@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] sram_views.tcl]
+source [file join [file dirname [info script]] sram_diodes.tcl]
 
 read_db $out_dir/cts.odb
 
@@ -25,6 +26,11 @@ read_mode food
 unset_case_analysis [get_ports scan_en]
 set_dont_use $synth_dont_use
 
+# a diode at each SRAM input, placed before the first global route
+sram_input_diodes
+detailed_placement
+supply_connections
+
 # global route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjust {
@@ -43,6 +49,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use sg13g2_dlygate4sd3_1
 repair_timing -hold -hold_margin 0.03
+sram_input_diodes
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 
