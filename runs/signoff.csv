@@ -4,16 +4,16 @@ ranomafana_ders,bench_idle_start_ns,191985
 ranomafana_ders,bench_line_cycles,1024
 ranomafana_ders,bench_load_end_ns,163338
 ranomafana_ders,bench_load_start_ns,155546
-ranomafana_ders,cell_area_um2,780889
+ranomafana_ders,cell_area_um2,797583
 ranomafana_ders,core_area_um2,2.59423e+06
 ranomafana_ders,die_area_um2,2.64393e+06
-ranomafana_ders,excepted_endpoints,1618
+ranomafana_ders,excepted_endpoints,1604
 ranomafana_ders,exceptions,41
-ranomafana_ders,hold_slack_ns,0.014299
+ranomafana_ders,hold_slack_ns,0.064776
 ranomafana_ders,max_delays_ns,29.1957
 ranomafana_ders,period_ns,8.6957
-ranomafana_ders,power_mw,54.7448
-ranomafana_ders,setup_slack_ns,0.311088
+ranomafana_ders,power_mw,54.7541
+ranomafana_ders,setup_slack_ns,0.049235
 ranomafana_ders,synth_cells,40749
-ranomafana_ders,timed_endpoints,47017
-ranomafana_ders,wire_length_um,2.59054e+06
+ranomafana_ders,timed_endpoints,47010
+ranomafana_ders,wire_length_um,2.59562e+06
