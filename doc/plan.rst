@@ -314,6 +314,11 @@ Ports and electrical limits
 
 Every input that switches has a buffer beside its pin, inserted after global placement; the clock inputs enter the tree at the clock muxes, and test_mode holds one value in every mode. Tie cells serve at most eight loads, and at most four SRAM pins, since a tie cell drives weakly and the SRAM's input slew limit at the fast corner is 0.38 ns. After each routed ECO round, and again after antenna repair, every signal net whose extracted slew or load comes within 15% of its limit gets a buffer beside its driver. repair_design judges nets by their global route, and a net that the detailed router sends round a detour can pass there and fail once extracted. The margin covers the slow corner's parasitics, which read about 12% above the flow's extraction.
 
+Antennas at the SRAMs
+---------------------
+
+Every SRAM input but A_CLK gets an sg13g2_antennanp of its own, placed at the pin just outside the SRAM's halo before the first global route (2,538 diodes). The SRAM's own Metal2 behind an address pin reaches 14 um2 against a gate area of 0.2 um2 (LEF ANTENNAPARTIALMETALAREA), and where the route leaves a pin on Metal2 and climbs before it meets its driver, the kit's antenna deck read strictly finds no diffusion on the lower layers and a ratio over 200. OpenROAD's antenna check counts the driver's diffusion from any layer and repairs none of these nets. The ECO's last session adds a diode at each pin whose net a repair split away from its diode. SRAM tie cells also keep a diode beside each, from before this rule.
+
 Timing across levels
 --------------------
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off command. Timing is at the slow corner in food mode unless the row says otherwise, and before the clock tree it uses ideal clocks and placement parasitics. Records of the runs that decided something are beside this file, and signoff.csv holds the main figures of the last whole sign-off run, written by ``signoff run --record`` (run r17).
+Each row is one run of the flow or of the sign-off command. Timing is at the slow corner in food mode unless the row says otherwise, and before the clock tree it uses ideal clocks and placement parasitics. Records of the runs that decided something are beside this file, and signoff.csv holds the main figures of the last whole sign-off run, written by ``signoff run --record`` (run r19).
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +195,21 @@ Each row is one run of the flow or of the sign-off command. Timing is at the slo
      - 0 router violations, DRC and LVS pass; antenna-strict 229.4 against 200
      - 2,065,523 at placement
      - r18_antenna_trial.rst
+   * - r18b, r18's ECO database through the new last ECO session (02258a2), finish and GDS, beside r19
+     - GDS and antenna-strict only
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 0 router violations; antenna-strict worst 200.3 (a hold buffer at input port axi_wstrb[1]), no SRAM gate over 200
+     - not recorded
+     - r18b_antenna_trial.rst
+   * - r19, closure run, make signoff of a clean checkout of 02258a2 (SRAM input diodes)
+     - GDS, signoff run --record, own checks; then a plain signoff run at 06647df (empty pending)
+     - +0.049 (sign-off, food slow, map_write to u_regs.sticky[5]; next +0.271; baggage +2.461, shift +7.147)
+     - 0
+     - +0.065 (every mode, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass; antenna-strict 0 gate polygons over 200
+     - 797,583 cell area in the final database (sign-off figure)
+     - r19_closure.rst, r19_idle_power.rst, r19_clock_switch.rst

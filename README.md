@@ -6,40 +6,42 @@ Ranomafana-DERS is the dual-energy co-registration resampler of a line-scan X-ra
 
 ## Status
 
-The sign-off command passes on the closure run, but one of the project's own checks fails and stands open in signoff/pending, so the block is not handed off as closed. The closure run, run r17, is a `make signoff THREADS=8` of a clean checkout with an empty build folder; its final build is the one that commit 44174f7 gives (runs/r17_closure.rst). Once the views were built, make was stopped at its sign-off command, which then ran with `--record` on the same build beside `make -k checks`; it ended `SIGNOFF PASS ranomafana_ders: 29 passed; not applicable: lock, frozen, rebuilt, levels, record`. Release 1.0 (doc/release.rst, run r15) is unchanged and was not signed off.
+The block is signed off on the closure run: the sign-off command passes, signoff/pending is empty, and every project check passes. The closure run, run r19, is a `make signoff THREADS=8` of a clean checkout of commit 02258a2 with an empty build folder (runs/r19_closure.rst). Once the views were built, make's sign-off command was stopped after its first checks and ran again with `--record` on the same build, beside make's own checks; it ended `SIGNOFF PASS ranomafana_ders: 29 passed; not applicable: lock, frozen, rebuilt, levels, record`. With the pending list emptied (06647df, no flow change), a plain `signoff run` of the same build followed and ended `SIGNOFF PASS ranomafana_ders: 30 passed; not applicable: lock, frozen, rebuilt, levels`, its record bar at 20 of 20. `signoff lock` from the project folder passes. Release 1.0 (doc/release.rst, run r15) is unchanged; the release faults were not run on r19.
 
-Every target of the specification is met on r17 with the margins that closure asked for, and every own check passes except `antenna-strict`: the stricter reading of the kit's antenna deck finds 10 gate polygons inside the SRAMs over the limit of 200, 2 of them over 1.1 times it (worst 249.0, inside u_bank_lo_2). Neither the sign-off command nor OpenROAD's antenna check reads antennas this way. A first fix (commit e7c0355, after the closure commit: SRAM tie cells one SRAM at a time, with an antenna diode beside each) was built to GDS in run r18 and brought the worst to 229.4, not under 220 (runs/r18_antenna_trial.rst). `signoff lock` from the project folder passes.
+Every target of the specification is met on r19 with the margins that closure asked for. The stricter reading of the kit's antenna deck (`make antenna-strict`), which the sign-off command does not run and which failed on r17 (worst 249.0 against 200, inside u_bank_lo_2), now finds no gate over the limit: every SRAM input but the clock has an antenna diode of its own at the pin (doc/plan.rst, section Antennas at the SRAMs; runs/r18b_antenna_trial.rst).
 
-| target | limit | r17 | where |
+| target | limit | r19 | where |
 |---|---|---|---|
 | throughput | 1,024 clk_core cycles per 1,024-pair line | 1,024 | bench `test=workload` |
-| setup, food, baggage, shift | no negative slack at the slow, typical and fast corners | worst +0.311 ns (food, slow), baggage +2.645, shift +7.180 | signoff slack |
-| hold, every mode | no negative slack at the slow, typical and fast corners | worst +0.014 ns (shift, fast, scan_out[2]); food and baggage +0.060 ns (fast) | signoff slack |
-| clk_core insertion delay | at most 2.7 ns at the slow corner (closure aim about 2.55) | 2.545 ns food, 2.542 ns baggage | `make clock-report` |
-| skew within clk_core and to clk_reg | at most 0.6 ns | 0.498 ns | `make clock-report` |
-| port register skew | at most 0.5 ns a clock | clk_core 0.213, clk_reg 0.122, clk_det 0.219 ns (slow) | signoff clocks |
-| clock pin slew | at most 150 ps at the typical corner (closure aim about 140) | 104.9 ps | signoff clocks |
+| setup, food, baggage, shift | no negative slack at the slow, typical and fast corners | worst +0.049 ns (food, slow, one path; the next +0.271), baggage +2.461, shift +7.147 | signoff slack |
+| hold, every mode | no negative slack at the slow, typical and fast corners | worst +0.065 ns (fast, in every mode) | signoff slack |
+| clk_core insertion delay | at most 2.7 ns at the slow corner (closure aim about 2.55) | 2.522 ns food, 2.516 ns baggage | `make clock-report` |
+| skew within clk_core and to clk_reg | at most 0.6 ns | 0.466 ns | `make clock-report` |
+| port register skew | at most 0.5 ns a clock | clk_core 0.203, clk_reg 0.112, clk_det 0.202 ns (slow); tck 0.242 ns in shift | signoff clocks |
+| clock pin slew | at most 150 ps at the typical corner (closure aim about 140) | 104.6 ps | signoff clocks |
 | fanout | Liberty limit of 8 | met | signoff electrical |
-| clk_core phase during switches | at least 4.3 ns at every clk_core sink (closure aim about 4.32) | 4.324 ns low and 4.328 ns high (slow), 4.333 ns (fast), 4,569 sinks | `make mux-phases`, runs/r17_clock_switch.rst |
-| idle standard-cell power over full load, food | at most 15% (closure aim about 13%) | 8.95% (3.395 mW against 37.914 mW) | `make idle-power`, runs/r17_idle_power.rst |
-| static IR drop per rail | at most 3% | 0.148% | signoff ir |
+| clk_core phase during switches | at least 4.3 ns at every clk_core sink (closure aim about 4.32) | 4.322 ns (slow), 4.327 ns (fast), 4,569 sinks | `make mux-phases`, runs/r19_clock_switch.rst |
+| idle standard-cell power over full load, food | at most 15% (closure aim about 13%) | 8.92% (3.381 mW against 37.921 mW) | `make idle-power`, runs/r19_idle_power.rst |
+| static IR drop per rail | at most 3% | 0.133% | signoff ir |
 | TopMetal2 | no shape | none | `make tm2-check` |
 | die area | at most 2,650,000 um2, frozen outline | 2,643,926 um2 (1850.40 x 1428.84 um) | signoff goals |
 | clock-domain crossings | every scheme's structure | 11 of 11 items pass | signoff crossings |
-| size | 32,000 cells after synthesis (TAPS 2, doc/plan.rst), locked ceiling 62,000 | 31,684 cells, buffers and ties aside; 41,536 placed | signoff size |
+| size | 32,000 cells after synthesis (TAPS 2, doc/plan.rst), locked ceiling 62,000 | 31,684 cells, buffers and ties aside; 44,567 placed | signoff size |
 | starting utilization | 54% | 53.3% at synthesis | `make check` |
 | scan | 8 balanced chains | 8 x 844, 24 lockup latches, every chain shifts | `make scan-flush` |
 | reset | no control output unknown after reset | 0 of 678 samples unknown | `make reset-xcheck` |
 | coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | signoff mutants |
-| planted faults | each caught | 18 of 18 in this run; the 4 release faults are planted only by `--release` and were not run on r17 | signoff faults |
+| planted faults | each caught | 18 of 18 in this run; the 4 release faults are planted only by `--release` and were not run on r19 | signoff faults |
 | routing, antennas, DRC, LVS | clean | pass | signoff |
-| antennas, stricter reading | ratio at most 200, up to 220 taken as standing | 10 gate polygons over 200, worst 249.0; missed | `make antenna-strict` (open) |
+| antennas, stricter reading | ratio at most 200, up to 220 taken as standing | 0 gate polygons over 200 | `make antenna-strict` |
 | hand-off views | read back with the database's port slacks | 12 slack pairs equal, block loaded as a top at three corners | `make views-check` |
 
-Open, in signoff/pending:
+Open, in signoff/pending: nothing.
 
-- `antenna_strict`: the own check above, with r17's figures. The flagged gates sit inside the SRAMs, 40 to 45 um behind the pin edge, under address and test-address pins; OpenROAD counts the drivers' diffusion as protection and the kit's deck does not, so no antenna repair sees them. Next step: an antenna diode beside each SRAM address pin, as the sign-off command's notes for this kit advise ('signoff help closing', section ihp-sg13g2).
+Closed since run r17:
+
+- antenna-strict (r17: 10 gate polygons over 200, worst 249.0): an antenna diode at every SRAM input but the clock, placed before the first global route and again after the ECO where a repair split a net (02258a2), with the SRAM tie cells clustered one SRAM at a time (e7c0355). r19: 0 gate polygons over 200.
 
 Closed since the release run r15:
 
@@ -50,9 +52,10 @@ Closed since the release run r15:
 
 Listed weaknesses:
 
-- The stricter antenna reading (`make antenna-strict`) fails at SRAM input pins, which neither the sign-off command nor OpenROAD's antenna check see (above, and runs/r18_antenna_trial.rst).
-- An ECO session gives up its second round when the incremental global route cannot rebuild a net (RSZ-0074), and then keeps the first round's result; in r17 the fast sessions stopped at hold +0.050 ns (food) and +0.013 ns (shift) against the 0.06 ns they aim at.
-- The clk_reg sinks see one clk_core high phase through the divider gate, and read 4.299 ns at the slow corner in r15. They are reported by mux-phases and not held to the specification's clk_core limit.
+- Setup at the slow corner in food has one path at +0.049 ns (map_write to u_regs.sticky[5]; r17: +0.311 ns); the next is +0.271 ns. The flow repairs setup only below zero, so the margin on that path is what routing leaves.
+- OpenROAD's antenna check does not see the SRAM pins that the stricter reading flags; the flow covers them by rule (a diode at each SRAM input), and only `make antenna-strict` on the final GDS shows that the rule served.
+- An ECO session gives up its second round when the incremental global route cannot rebuild a net (RSZ-0074), and then keeps the first round's result; in r19 the food session at the fast corner stopped at hold +0.050 ns against the 0.06 ns it aims at (sign-off: +0.065 ns).
+- The clk_reg sinks see one clk_core high phase through the divider gate, and read 4.296 ns at the slow corner in r19. They are reported by mux-phases and not held to the specification's clk_core limit.
 - The hand-off SDC carries one reference register for each port clock. Hold at the slow corner therefore reads up to 24.7 ps off the database's (doc/integration.rst, section Hand-off views).
 - One mutant of the draw survives: the missing reset of `u_tracker.start`. tb/formal shows that after each reset it is reloaded before any flop reads it, so the mutant is equivalent to the design; the sign-off command cannot take the proof and counts it as a survivor.
 - The testbench does not catch the DR-13 fault (the tck-side enable not cleared by rst_n). The random-start runs of tb/random_starts.sh do, in 72 of 144 runs, and its planted fault is judged by them.
