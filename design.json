@@ -69,6 +69,7 @@
       "+test=back_pressure",
       "+test=host",
       "+test=resets",
+      "+test=powerup",
       "+test=errors",
       "+test=sweeps",
       "+test=review"

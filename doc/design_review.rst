@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work started, and a
      - tck is static in the field. A tck-side enable that powers up at 1 never clears, because it waits for a tck falling edge, and the glitch-free switch then keeps clk_core off through every reset.
      - serious
      - While test_mode is low, rst_n clears both stages of the tck side asynchronously. With tck static this can't shorten a clk_core phase.
-     - ``test=resets`` (power-up with tck static, then rst_n), gate-level bench runs from random and all-ones starts
+     - ``test=powerup`` (the tck-side enable set at power-up through test_mode and tck, tck stopped low, test_mode falling inside rst_n; clk_core must follow ref_food with tck static and with tck running), which fails with the planted DR-13 fault; ``tb/random_starts.sh`` (random register starts)
    * - DR-14
      - A belt position advanced by a fixed step per tick drifts against the detector's own line rate. A 0.1% belt slowdown moves the selection three lines in about 2,460 ticks and out of the buffer, after which every line is wrong.
      - serious

@@ -536,6 +536,42 @@ def resets():
     return run
 
 
+def powerup():
+    """The tck side of the test clock switch set at power-up and cleared by rst_n alone."""
+    # The state that random register starts reach in half the runs: the tck-side
+    # enable of the test switch high at power-up. Here the ports set it: test_mode
+    # is high from time zero with tck running, so the switch takes tck inside the
+    # power-up reset. tck then stops low, as it rests in the field, and test_mode
+    # falls while rst_n is still low. doc/interface.rst, section Resets: rst_n
+    # clears the tck side while test_mode is low, so after the release clk_core
+    # follows the selected reference alone, with tck static and with tck running.
+    # Without that clear, the enable stays high, the reference side never gets
+    # its turn and clk_core stays low while tck is static.
+    run = Run("powerup", food_phase=2900, bag_phase=7700, det_phase=4100)
+    run.tck(20_000)
+    run.initial_test_mode = 1
+    length = 3_000_000
+    release = 1000 + length
+    run.reset(1000, tl.RESET_BLOCK | tl.RESET_DET, length, background=True)
+    run.out_period(600_000, 2 * run.tck_half, 1_200_000)
+    stop = 2_000_000
+    run.tck_run(stop, 0)
+    run.test_mode(stop + 400_000, 0)
+    run.at(release, tolerance=0)
+    run.judge()
+    run.first_access(True, tl.DELAY[HI], data=0x0123)
+    run.read(tl.DELAY[HI], comment="first write landed")
+    for address in (tl.CTRL, tl.STATUS, tl.LINE_COUNT):
+        run.read(address, require=0x3FF if address == tl.STATUS else 0)
+    time = run.free_time() + 500_000
+    run.out_period(time, tl.FOOD_PS, 2_000_000)
+    run.tck_run(time + 2_200_000, 1)
+    run.out_period(time + 2_500_000, tl.FOOD_PS, 2_000_000)
+    run.at(time + 5_000_000)
+    run.read(tl.DELAY[HI], comment="host access with tck running")
+    return run
+
+
 def errors():
     run = Run("errors", food_phase=5300, bag_phase=900, det_phase=2500)
     release = power_up(run)
@@ -773,7 +809,7 @@ def review():
     return run
 
 
-RUNS = [workload, workload_baggage, baggage, clocks, back_pressure, host, resets, errors, sweeps, review]
+RUNS = [workload, workload_baggage, baggage, clocks, back_pressure, host, resets, powerup, errors, sweeps, review]
 
 
 
@@ -799,7 +835,8 @@ def encode(run, command):
         return [op, command.address, command.data, command.expect, command.mask, command.flags]
     if op == tl.OP_OUT_PERIOD:
         return [op, command.address, command.data, 0, 0, 0]
-    if op in (tl.OP_IDLE_BEGIN, tl.OP_IDLE_END, tl.OP_JUDGE, tl.OP_END, tl.OP_WATCHDOG, tl.OP_TEST_MODE):
+    if op in (tl.OP_IDLE_BEGIN, tl.OP_IDLE_END, tl.OP_JUDGE, tl.OP_END, tl.OP_WATCHDOG, tl.OP_TEST_MODE,
+              tl.OP_TCK_RUN):
         return [op, command.address, 0, 0, 0, 0]
     raise ValueError(op)
 

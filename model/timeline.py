@@ -32,6 +32,7 @@ OP_IDLE_END = 0x31
 OP_JUDGE = 0x32
 OP_OUT_PERIOD = 0x33
 OP_TEST_MODE = 0x14
+OP_TCK_RUN = 0x15
 
 READY_HIGH = 0
 READY_LOW = 1
@@ -394,6 +395,11 @@ class Run:
 
     def tck(self, half_period):
         self.tck_half = half_period
+
+    def tck_run(self, time, running):
+        """Stops tck (it rests low) or starts it again; it runs from time zero when tck() gave a period."""
+        self._add(Command(OP_AT, at=time, tolerance=0, comment=f"at {time / 1000:.3f} ns"), 0)
+        self._add(Command(OP_TCK_RUN, address=running, comment="tck runs" if running else "tck stops low"), 0)
 
     # register groups
 

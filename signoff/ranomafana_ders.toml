@@ -209,12 +209,9 @@ fails = "bench"
 patch = "tests/faults/dr12_switch_enable_reset.patch"
 fails = "bench:run/test=clocks"
 
-# The bench passes with the DR-13 fault, which shows only when the tck-side enable powers up high, as in
-# 72 of the 144 random-start runs.
 [[fault]]
 patch = "tests/faults/dr13_tck_enable_not_cleared.patch"
-command = "tb/random_starts.sh $build/random_starts"
-says = "FAIL resets.seed"
+fails = "bench:run/test=powerup"
 
 [[fault]]
 patch = "tests/faults/dr14_position_by_line_count.patch"

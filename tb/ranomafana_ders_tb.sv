@@ -124,6 +124,7 @@ module ranomafana_ders_tb;
   longint      bag_phase_ps;
   longint      det_phase_ps;
   longint      tck_half_ps;
+  bit          tck_running = 1'b1;
   longint      watchdog_ns;
 
   // bench state
@@ -301,9 +302,10 @@ module ranomafana_ders_tb;
   initial begin
     wait (configured);
     if (tck_half_ps != 0) begin
+      // a stopped tck rests low
       forever begin
         #(ns_of(tck_half_ps));
-        tck = ~tck;
+        if (tck_running || tck) tck = ~tck;
       end
     end
   end
@@ -891,6 +893,7 @@ module ranomafana_ders_tb;
         32'h25: tick_write(a[12:0], b, c, d, f);
         32'h32: judging = 1'b1;
         32'h14: test_mode = a[0];
+        32'h15: tck_running = a[0];
         32'h33: begin
           longint edges;
           edges = out_edges;

@@ -58,7 +58,6 @@ Listed weaknesses:
 - The clk_reg sinks see one clk_core high phase through the divider gate, and read 4.296 ns at the slow corner in r19. They are reported by mux-phases and not held to the specification's clk_core limit.
 - The hand-off SDC carries one reference register for each port clock. Hold at the slow corner therefore reads up to 24.7 ps off the database's (doc/integration.rst, section Hand-off views).
 - One mutant of the draw survives: the missing reset of `u_tracker.start`. tb/formal shows that after each reset it is reloaded before any flop reads it, so the mutant is equivalent to the design; the sign-off command cannot take the proof and counts it as a survivor.
-- The testbench does not catch the DR-13 fault (the tck-side enable not cleared by rst_n). The random-start runs of tb/random_starts.sh do, in 72 of 144 runs, and its planted fault is judged by them.
 - excepted_endpoints moves with the number of antenna diodes on excepted nets (runs/r11), so its 2% record bar fails whenever routing changes that count.
 - The runs of the sign-off command ran from clones without the locked limits beside them, so they read the lock as not applicable. `signoff lock` from the project folder passes.
 
