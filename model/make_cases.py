@@ -538,22 +538,20 @@ def resets():
 
 def powerup():
     """The tck side of the test clock switch set at power-up and cleared by rst_n alone."""
-    # The state that random register starts reach in half the runs: the tck-side
-    # enable of the test switch high at power-up. Here the ports set it: test_mode
-    # is high from time zero with tck running, so the switch takes tck inside the
-    # power-up reset. tck then stops low, as it rests in the field, and test_mode
-    # falls while rst_n is still low. doc/interface.rst, section Resets: rst_n
-    # clears the tck side while test_mode is low, so after the release clk_core
-    # follows the selected reference alone, with tck static and with tck running.
-    # Without that clear, the enable stays high, the reference side never gets
-    # its turn and clk_core stays low while tck is static.
+    # test_mode is high from time zero with tck running, so that the switch can
+    # take tck inside the power-up reset and set its tck-side enable. Whether it
+    # does is not judged: the reference switch stops in reset, and from a random
+    # start the test switch can keep the stopped reference side. tck then stops
+    # low, as it rests in the field, and test_mode falls while rst_n is still
+    # low. rst_n must clear the tck side, so that clk_core follows ref_food alone
+    # after the release, with tck static and with tck running. Without that
+    # clear a set enable stays high and clk_core stays low while tck is static.
     run = Run("powerup", food_phase=2900, bag_phase=7700, det_phase=4100)
     run.tck(20_000)
     run.initial_test_mode = 1
     length = 3_000_000
     release = 1000 + length
     run.reset(1000, tl.RESET_BLOCK | tl.RESET_DET, length, background=True)
-    run.out_period(600_000, 2 * run.tck_half, 1_200_000)
     stop = 2_000_000
     run.tck_run(stop, 0)
     run.test_mode(stop + 400_000, 0)
