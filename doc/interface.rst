@@ -130,7 +130,7 @@ For output column x (0 to 1023) and each energy, the source position in pixels i
 
 with START (s14.12), STEP (u1.12) and corr(x) (s3.12, from the column map) of that energy. s(x) is computed exactly, without overflow or wrap, for any register values (27 bits hold every sum). The integer part c = floor(s(x)) is the source column and the phase is ph = s(x) bits 11:8, the top four fraction bits.
 
-The design needs STEP + corr(x+1) - corr(x) in [0, 2) pixels for every x, so that the source position never moves back and advances by less than two pixels per column. Outside that range the output is undefined, and no status bit reports it.
+The design needs STEP + corr(x+1) - corr(x) in [0, 2) pixels for every x, so that the source position never moves back and advances by less than two pixels per column. Outside that range the output is undefined. The block checks the rule for each energy on every pair of consecutive columns of an output line, and sets MAP_RANGE_HI or MAP_RANGE_LO in STATUS when s(x+1) lies below s(x) or at least two pixels above it. Column 0 has no predecessor, and columns of different lines are not compared. STEP (u1.12) stays below two pixels, so a flat column map (every corr(x) equal) never sets these bits, while a map that is legal at one STEP can break the rule at a larger one.
 
 Interpolation
 -------------
@@ -173,7 +173,7 @@ An address outside the map below, or a coefficient of a tap k at or above TAPS, 
      - STATUS
      - rw1c, ro
      - 0
-     - bit 0 RANGE_HI, 1 RANGE_LO, 2 OVERRUN_HI, 3 OVERRUN_LO, 4 LOST_HI, 5 LOST_LO, 6 MISSED_LINE (sticky, write 1 to clear), bit 8 LINE_ACTIVE, 9 LINE_QUEUED (read only)
+     - bit 0 RANGE_HI, 1 RANGE_LO, 2 OVERRUN_HI, 3 OVERRUN_LO, 4 LOST_HI, 5 LOST_LO, 6 MISSED_LINE, 10 MAP_RANGE_HI, 11 MAP_RANGE_LO (sticky, write 1 to clear), bit 8 LINE_ACTIVE, 9 LINE_QUEUED (read only)
    * - 0x008
      - TICK_RATE
      - rw
@@ -220,7 +220,7 @@ An address outside the map below, or a coefficient of a tap k at or above TAPS, 
      - none
      - bits 15:0 corr_hi(x), bits 31:16 corr_lo(x), s3.12 pixels
 
-The coefficients reset to a pass-through filter: C[ph][k] is 0x400 for k = floor((TAPS - 1) / 2) and zero otherwise, at every phase. The column map is not reset, and its contents are undefined until the host writes them. A status event in the same cycle as a write of 1 to its bit leaves the bit set.
+The coefficients reset to a pass-through filter: C[ph][k] is 0x400 for k = floor((TAPS - 1) / 2) and zero otherwise, at every phase. The column map is not reset, and its contents are undefined until the host writes them.
 
 Requests that meet
 ------------------
@@ -234,10 +234,12 @@ Requests that meet
      - the read goes first and the write waits in the writer's buffer; no stored word changes except by the overwrite rules above
    * - host map access and map reads of an active line
      - the line goes first and the host access takes a free cycle; a map write during a line takes effect from an undefined column of that line on, so the order is free
+   * - map write during a line, and the map range check
+     - MAP_RANGE_HI and MAP_RANGE_LO judge the corr values that the line used, so the two pairs that contain the written column may be judged with the old or the new value
    * - coefficient write during a line
      - takes effect from an undefined column of that line on
    * - START or STEP write during a line
-     - takes effect at the next line start; both are sampled when a line starts
+     - takes effect at the next line start; both are sampled when a line starts, and the map range check uses the sampled STEP
    * - DELAY or ENABLE write
      - sampled at each tick
    * - TICK_RATE write
@@ -247,7 +249,7 @@ Requests that meet
    * - tick while a line is active
      - queued with its own selection; a second one sets MISSED_LINE and produces no line
    * - status event and write-1-to-clear in one cycle
-     - the bit stays set
+     - the bit stays set, for an event in either clk_core cycle of the clk_reg cycle that takes the write
    * - tick near a line completion
      - within 64 clk_core cycles the line may or may not count
    * - clk_sel change
