@@ -88,9 +88,9 @@ power-sources: $(OUT)/pdn.odb
 # continuous integration
 # Each step runs even when an earlier one fails, and the last line counts them.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_STEPS := ci-function ci-flow ci-early
+CI_STEPS := ci-function ci-eco1 ci-flow ci-early
 
-.PHONY: ci ci-function ci-early signoff power-sources
+.PHONY: ci ci-function ci-eco1 ci-early signoff power-sources
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -101,6 +101,9 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+
+ci-eco1: eco1-source
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/eco1_function -j $(THREADS)
 
 ci-early: $(OUT)/global.odb
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(OUT)/global.odb --out $(BUILD)/signoff/early -j $(THREADS)
@@ -117,6 +120,7 @@ signoff: $(OUT)/final.gds views
 	exit $$status
 
 -include flow/backend.mk
+include flow/eco1.mk
 include checks/checks.mk
 
 clean:
