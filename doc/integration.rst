@@ -1,7 +1,7 @@
 Ranomafana-DERS integration
 ===========================
 
-``ranomafana_ders`` is delivered as one hard block in IHP SG13G2. It measures 1850.40 x 1428.84 um with its origin at the lower-left corner, holds nine RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, and uses Metal1 to TopMetal1. TopMetal2 is left to the chip. This document gives what the chip must provide to the block and what it may assume of it. Port behaviour is specified in the Ranomafana-DERS interface document. Figures of the layout are those of run r13, the routed run of commit e047f8c, unless they name another. Release 1.0 (run r15, commit c9f7cdb) has the same floorplan, pins, supply straps and placement, and its own clock tree and routing.
+``ranomafana_ders`` is delivered as one hard block in IHP SG13G2. It measures 1850.40 x 1428.84 um with its origin at the lower-left corner, holds nine RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, and uses Metal1 to TopMetal1. TopMetal2 is left to the chip. This document gives what the chip must provide to the block and what it may assume of it. Port behaviour is specified in the Ranomafana-DERS interface document. Figures of the layout are those of run r13, the routed run of commit e047f8c, unless they name another. Release 1.1 (run r20, commit 1c96093), the signed-off release, has the layout of the closure run r19, with the same floorplan, pins and supply straps, and its own clock tree and routing. Release 1.0 (run r15, commit c9f7cdb) is kept as history.
 
 Pins
 ----
@@ -336,9 +336,9 @@ Each SDC is written by ``write_sdc``, so it sources nothing. Sign-off times one 
 
 Ports held by case analysis (test_mode and scan_en, and tck or the resets) are written without a reference pin, since their values never change. In shift, test_mode selects the clock of the test mux ahead of the tck reference register, and a fresh timing session that read its delay with the reference pin did not finish within 180 s, against 25 s without it.
 
-``make views-check`` reads the set back in fresh OpenROAD sessions, one corner a session, and compares the worst port slacks with those of the final database within 0.001 ns. It also loads the LEF and the Liberty models as a top would, in a wrapper netlist, at all three corners. On the layout of run r15 (release 1.0), with the views written by commit d2ba23d, the models and the LEF loaded and linked at every corner, with 240 signal pins in each and no obstruction over a pin, and the check passed with every slack pair equal to 0.1 ps.
+``make views-check`` reads the set back in fresh OpenROAD sessions, one corner a session, and compares the worst port slacks with those of the final database within 0.001 ns. It also loads the LEF and the Liberty models as a top would, in a wrapper netlist, at all three corners. On the layout of release 1.1 (run r20) the check passed with every slack pair equal to 0.1 ps and the block loaded as a top at every corner.
 
-.. list-table:: Port slacks read back, run r15 final database (ns)
+.. list-table:: Port slacks read back, run r20 final database (ns)
    :header-rows: 1
 
    * - mode
@@ -349,39 +349,38 @@ Ports held by case analysis (test_mode and scan_en, and tck or the resets) are w
      - outputs, views
    * - food
      - slow, setup
-     - 0.5309
-     - 0.5309
-     - 1.4821
-     - 1.4821
+     - 0.4371
+     - 0.4371
+     - 1.4593
+     - 1.4593
    * - food
      - fast, hold
-     - 0.2150
-     - 0.2150
-     - 0.9045
-     - 0.9045
+     - 0.1272
+     - 0.1272
+     - 0.8959
+     - 0.8959
    * - baggage
      - slow, setup
-     - 2.7212
-     - 2.7212
-     - 3.6724
-     - 3.6724
+     - 2.6274
+     - 2.6274
+     - 3.6496
+     - 3.6496
    * - baggage
      - fast, hold
-     - 0.2150
-     - 0.2150
-     - 0.9045
-     - 0.9045
+     - 0.1272
+     - 0.1272
+     - 0.8959
+     - 0.8959
    * - shift
      - slow, setup
-     - 7.2205
-     - 7.2205
-     - 12.1332
-     - 12.1332
+     - 7.1986
+     - 7.1986
+     - 12.3197
+     - 12.3197
    * - shift
      - fast, hold
-     - 0.1781
-     - 0.1781
-     - -0.0387
-     - -0.0387
+     - 0.1254
+     - 0.1254
+     - 0.0903
+     - 0.0903
 
-The negative output hold in shift is the release layout's miss at scan_out[0], which the views reproduce. The chip must allow for it when it times the scan outputs at the fast corner, until a layout without it is delivered.

@@ -1,3 +1,86 @@
+Release 1.1
+===========
+
+Release 1.1 of Ranomafana-DERS is the hard block ``ranomafana_ders`` in IHP SG13G2, built from commit 1c96093 (run r20, runs/r20_release.rst). It is signed off. Its layout is that of the closure run r19: the database that the release build wrote is the same, byte for byte, as r19's. Against release 1.0 it carries the fixes of the clk_det port skew, the tree buffer's fanout and the scan output hold of run r15, the antenna diodes at the SRAM inputs, and the testbench case ``test=powerup``, which catches the DR-13 fault that before only random register starts caught. The release contains the RTL, the testbench and its cases, the constraints of the food, baggage and shift modes, the flow, the project's own checks and the sign-off configuration. The hand-off views are not committed, and ``make views`` builds them from the final database.
+
+Verdict
+-------
+
+Both runs of the sign-off command on the release build compared the lock, and the release run planted every fault:
+
+::
+
+    make signoff (make's sign-off command):
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  faults       18 of 18 items passed, 279 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ranomafana_ders: 31 passed; not applicable: frozen, rebuilt, levels
+
+    signoff run signoff/ranomafana_ders.toml --release:
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  faults       22 of 22 items passed, 2896 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ranomafana_ders: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every own check passes on the release layout (runs/r20_release.rst).
+
+The build of the release was made from an empty build folder by ``make signoff THREADS=8`` in a clone of commit c5a6ac2 placed beside the locked limits, and that run's gate-level simulation failed in the new case ``test=powerup`` from one random start. Commit 1c96093 changes that case alone (its generator and its script), which no stage of the flow reads. The release clone of 1c96093 took that build folder, and make reran no stage before the sign-off command.
+
+Figures
+-------
+
+.. list-table:: run r20, commit 1c96093
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+   * - setup slack
+     - 0 ns or more
+     - +0.049 ns (food, slow, map_write to u_regs.sticky[5]); baggage +2.461 ns, shift +7.147 ns
+   * - hold slack
+     - 0 ns or more
+     - +0.065 ns (fast, every mode)
+   * - clk_core insertion delay
+     - at most 2.7 ns
+     - 2.522 ns (food), 2.516 ns (baggage)
+   * - clock skew
+     - at most 0.6 ns
+     - 0.466 ns
+   * - port register skew
+     - at most 0.5 ns
+     - clk_core 0.203 ns, clk_reg 0.112 ns, clk_det 0.202 ns, tck 0.242 ns
+   * - clock pin slew, typical corner
+     - at most 150 ps
+     - 104.6 ps
+   * - shortest clk_core phase during switches
+     - at least 4.3 ns
+     - 4.322 ns (slow), 4.335 ns (fast)
+   * - idle over full-load power, food
+     - at most 15%
+     - 8.92% (3.381 of 37.921 mW)
+   * - static IR drop
+     - at most 3%
+     - 0.133%
+   * - die area
+     - at most 2,650,000 um2
+     - 2,643,926 um2
+   * - placed cells, cell area
+     - recorded
+     - 44,567 cells, 797,583 um2 (82.8% of the core)
+   * - power, workload in food mode
+     - recorded
+     - 54.754 mW
+   * - DRC, LVS, antennas, stricter antenna reading
+     - clean
+     - clean, 0 gate polygons over 200
+
+Tools
+-----
+
+The tools are those of release 1.0 below, with the same versions.
+
+
 Release 1.0
 ===========
 

@@ -213,3 +213,12 @@ Each row is one run of the flow or of the sign-off command. Timing is at the slo
      - 0 router violations, DRC and LVS pass; antenna-strict 0 gate polygons over 200
      - 797,583 cell area in the final database (sign-off figure)
      - r19_closure.rst, r19_idle_power.rst, r19_clock_switch.rst
+   * - r20, release run of release 1.1 (1c96093): make signoff and signoff run --release beside the locked limits, on the build of its parent c5a6ac2 from an empty folder
+     - GDS, views, both sign-off runs, own checks
+     - +0.049 (the same as r19, every figure)
+     - 0
+     - +0.065 (every mode, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass; antenna-strict 0 gate polygons over 200
+     - 797,583 cell area in the final database (sign-off figure); final.odb the same bytes as r19's
+     - r20_release.rst, r20_idle_power.rst, r20_clock_switch.rst

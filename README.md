@@ -6,11 +6,20 @@ Ranomafana-DERS is the dual-energy co-registration resampler of a line-scan X-ra
 
 ## Status
 
-The block is signed off on the closure run: the sign-off command passes, signoff/pending is empty, and every project check passes. The closure run, run r19, is a `make signoff THREADS=8` of a clean checkout of commit 02258a2 with an empty build folder (runs/r19_closure.rst). Once the views were built, make's sign-off command was stopped after its first checks and ran again with `--record` on the same build, beside make's own checks; it ended `SIGNOFF PASS ranomafana_ders: 29 passed; not applicable: lock, frozen, rebuilt, levels, record`. With the pending list emptied (06647df, no flow change), a plain `signoff run` of the same build followed and ended `SIGNOFF PASS ranomafana_ders: 30 passed; not applicable: lock, frozen, rebuilt, levels`, its record bar at 20 of 20. `signoff lock` from the project folder passes. Release 1.0 (doc/release.rst, run r15) is unchanged; the release faults were not run on r19.
+Release 1.1 is signed off. It is commit 1c96093, and its release run r20 (runs/r20_release.rst) gave `SIGNOFF PASS` in make's sign-off command and in `signoff run --release`, each with the lock compared, every release fault caught, and every project check passing on the release layout. Its layout is that of the closure run r19, byte for byte. doc/release.rst gives the release's contents, verdict lines and figures.
 
-Every target of the specification is met on r19 with the margins that closure asked for. The stricter reading of the kit's antenna deck (`make antenna-strict`), which the sign-off command does not run and which failed on r17 (worst 249.0 against 200, inside u_bank_lo_2), now finds no gate over the limit: every SRAM input but the clock has an antenna diode of its own at the pin (doc/plan.rst, section Antennas at the SRAMs; runs/r18b_antenna_trial.rst).
+```
+make signoff:                  SIGNOFF PASS ranomafana_ders: 31 passed; not applicable: frozen, rebuilt, levels
+signoff run ... --release:     SIGNOFF PASS ranomafana_ders: 31 passed; not applicable: frozen, rebuilt, levels
+```
 
-| target | limit | r19 | where |
+The release build was made from an empty build folder by a clone of c5a6ac2, the parent of 1c96093, which differs from it only in the bench case `test=powerup`. The first sign-off run of that build failed its gate-level simulation in that case from one random start, because the case judged clk_core inside the power-up reset, where the interface promises nothing. 1c96093 removes that check, and its clone took the same build folder, where make reran no stage.
+
+Every target of the specification is met with the margins that closure asked for. The stricter reading of the kit's antenna deck (`make antenna-strict`), which the sign-off command does not run, finds no gate over the limit: every SRAM input but the clock has an antenna diode of its own at the pin (doc/plan.rst, section Antennas at the SRAMs).
+
+ECO 1, the column-map range flags MAP_RANGE_HI and MAP_RANGE_LO in STATUS (doc/interface.rst, section Column mapping), is in progress and not part of release 1.1. Its RTL and bench changes stand as patches in eco/ (eco/README.md), with the review of the change in doc/design_review.rst (DR-25 to DR-27). The ECO's physical script has not yet run to a database, so no ECO layout exists.
+
+| target | limit | r20, release 1.1 | where |
 |---|---|---|---|
 | throughput | 1,024 clk_core cycles per 1,024-pair line | 1,024 | bench `test=workload` |
 | setup, food, baggage, shift | no negative slack at the slow, typical and fast corners | worst +0.049 ns (food, slow, one path; the next +0.271), baggage +2.461, shift +7.147 | signoff slack |
@@ -20,8 +29,8 @@ Every target of the specification is met on r19 with the margins that closure as
 | port register skew | at most 0.5 ns a clock | clk_core 0.203, clk_reg 0.112, clk_det 0.202 ns (slow); tck 0.242 ns in shift | signoff clocks |
 | clock pin slew | at most 150 ps at the typical corner (closure aim about 140) | 104.6 ps | signoff clocks |
 | fanout | Liberty limit of 8 | met | signoff electrical |
-| clk_core phase during switches | at least 4.3 ns at every clk_core sink (closure aim about 4.32) | 4.322 ns (slow), 4.327 ns (fast), 4,569 sinks | `make mux-phases`, runs/r19_clock_switch.rst |
-| idle standard-cell power over full load, food | at most 15% (closure aim about 13%) | 8.92% (3.381 mW against 37.921 mW) | `make idle-power`, runs/r19_idle_power.rst |
+| clk_core phase during switches | at least 4.3 ns at every clk_core sink (closure aim about 4.32) | 4.322 ns (slow), 4.335 ns (fast), 4,569 sinks | `make mux-phases`, runs/r20_clock_switch.rst |
+| idle standard-cell power over full load, food | at most 15% (closure aim about 13%) | 8.92% (3.381 mW against 37.921 mW) | `make idle-power`, runs/r20_idle_power.rst |
 | static IR drop per rail | at most 3% | 0.133% | signoff ir |
 | TopMetal2 | no shape | none | `make tm2-check` |
 | die area | at most 2,650,000 um2, frozen outline | 2,643,926 um2 (1850.40 x 1428.84 um) | signoff goals |
@@ -32,12 +41,17 @@ Every target of the specification is met on r19 with the margins that closure as
 | reset | no control output unknown after reset | 0 of 678 samples unknown | `make reset-xcheck` |
 | coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | signoff mutants |
-| planted faults | each caught | 18 of 18 in this run; the 4 release faults are planted only by `--release` and were not run on r19 | signoff faults |
+| planted faults | each caught | 22 of 22 in the release run, the 4 release faults among them; DR-13 caught by the bench (`test=powerup`) | signoff faults |
 | routing, antennas, DRC, LVS | clean | pass | signoff |
 | antennas, stricter reading | ratio at most 200, up to 220 taken as standing | 0 gate polygons over 200 | `make antenna-strict` |
 | hand-off views | read back with the database's port slacks | 12 slack pairs equal, block loaded as a top at three corners | `make views-check` |
 
 Open, in signoff/pending: nothing.
+
+Closed since the closure run r19:
+
+- DR-13 in the bench: the case `test=powerup` sets the tck-side enable of the test clock switch inside the power-up reset, stops tck and lets test_mode fall inside rst_n, then checks that clk_core follows ref_food. The planted DR-13 fault fails it, so the fault is judged by the bench and no longer by the random-start runs.
+- The lock: the release run's clone sits beside the locked limits, so both sign-off runs of r20 compared the lock (`lock 2 of 2 items passed`).
 
 Closed since run r17:
 
@@ -59,7 +73,8 @@ Listed weaknesses:
 - The hand-off SDC carries one reference register for each port clock. Hold at the slow corner therefore reads up to 24.7 ps off the database's (doc/integration.rst, section Hand-off views).
 - One mutant of the draw survives: the missing reset of `u_tracker.start`. tb/formal shows that after each reset it is reloaded before any flop reads it, so the mutant is equivalent to the design; the sign-off command cannot take the proof and counts it as a survivor.
 - excepted_endpoints moves with the number of antenna diodes on excepted nets (runs/r11), so its 2% record bar fails whenever routing changes that count.
-- The runs of the sign-off command ran from clones without the locked limits beside them, so they read the lock as not applicable. `signoff lock` from the project folder passes.
+- The content stamps of the flow hash the absolute path of the constraints, so a clone at another path reruns every stage from the floorplan on (runs/r20_release.rst). The release build was reused only by a clone at the same path.
+- The bench case `test=powerup` reaches the state of the DR-13 fault through the ports in RTL simulation. From a random start the test clock switch can keep its reference side inside the reset, so the gate-level runs do not always reach that state; they judge only what follows the reset.
 
 Sign-off itself is the `signoff` command; the project's own checks cover only what it does not measure. The RTL is frozen at commit fb9627c, and one change has been made since, for the idle-power report of run r10 (commit acf9533).
 
