@@ -545,35 +545,48 @@ if {$stage eq "insert"} {
     }
     set places $next
   }
-  # A mean that falls on an SRAM moves to the nearest of its edges, outside
-  # the halo.
+  # keep-out bands
+  # No new cell goes within 30 um of an SRAM's long edge. The strip between
+  # the map SRAM and the bank row above it is 27 um high and holds the map
+  # SRAM's capture flops and pins: with new cells there, the router still had
+  # 2,700 violations after four passes, most of them in that strip. A mean
+  # that falls in a band moves to the nearest edge that lies in no band.
   set halo_x [expr {round($macro_halo_x * $dbu)}]
   set halo_y [expr {round($macro_halo_y * $dbu)}]
+  set band [expr {$halo_y + 30 * $dbu}]
   set macros [sram_instances]
+  set keep_out {}
+  foreach macro $macros {
+    set box [$macro getBBox]
+    lappend keep_out [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $band}] [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $band}]]
+  }
+  proc kept_out {x y} {
+    foreach box $::keep_out {
+      lassign $box x_low y_low x_high y_high
+      if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} {
+        return $box
+      }
+    }
+    return {}
+  }
   foreach inst $new_insts {
     lassign [dict get $places $inst] x y
-    foreach macro $macros {
-      set box [$macro getBBox]
-      set x_low [expr {[$box xMin] - $halo_x}]
-      set x_high [expr {[$box xMax] + $halo_x}]
-      set y_low [expr {[$box yMin] - $halo_y}]
-      set y_high [expr {[$box yMax] + $halo_y}]
-      if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} {
-        set moves [list [list [expr {$x - $x_low}] $x_low $y] [list [expr {$x_high - $x}] $x_high $y] \
-          [list [expr {$y - $y_low}] $x $y_low] [list [expr {$y_high - $y}] $x $y_high]]
-        lassign [lindex [lsort -real -index 0 $moves] 0] move x y
-      }
+    set box [kept_out $x $y]
+    if {$box ne {}} {
+      lassign $box x_low y_low x_high y_high
+      set moves [lsort -real -index 0 [list [list [expr {$x - $x_low}] [expr {$x_low - 1}] $y] [list [expr {$x_high - $x}] [expr {$x_high + 1}] $y] \
+        [list [expr {$y - $y_low}] $x [expr {$y_low - 1}]] [list [expr {$y_high - $y}] $x [expr {$y_high + 1}]]]]
+      set free [lsearch -all -inline -not [lmap move $moves {expr {[kept_out {*}[lrange $move 1 2]] eq {} ? $move : {}}}] {}]
+      lassign [lindex [expr {[llength $free] > 0 ? $free : [lrange $moves 0 1]}] 0] move x y
     }
     dict set places $inst [list $x $y]
   }
   set ideal $places
 
   # spreading
-  # The strip above the map SRAM holds little free space, so each cell goes
-  # to the nearest 10 um bin that can still take it, searched outwards
-  # through bins off the SRAMs. A bin is filled to 75% of its rows: at 90%
-  # the strip and the spine beside the map SRAM left the detailed router
-  # over 4,000 violations after three passes.
+  # Each cell goes to the nearest 10 um bin that can still take it, searched
+  # outwards through bins outside the bands. A bin is filled to 70% of its
+  # rows: at 90% the spine beside the map SRAM was packed past 90%.
   set core [$block getCoreArea]
   set bin [expr {10 * $dbu}]
   set columns [expr {([$core xMax] - [$core xMin]) / $bin + 1}]
@@ -588,7 +601,7 @@ if {$stage eq "insert"} {
     set box [$row getBBox]
     for {set x [$box xMin]} {$x < [$box xMax]} {incr x $bin} {
       set width [expr {min($x + $bin, [$box xMax]) - $x}]
-      dict incr room [bin_of $x [$box yMin]] [expr {round(0.75 * $width * ([$box yMax] - [$box yMin]))}]
+      dict incr room [bin_of $x [$box yMin]] [expr {round(0.7 * $width * ([$box yMax] - [$box yMin]))}]
     }
   }
   foreach inst [$block getInsts] {
@@ -602,17 +615,10 @@ if {$stage eq "insert"} {
     }
   }
   set blocked {}
-  foreach macro $macros {
-    set box [$macro getBBox]
-    lassign [bin_of [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}]] column_low row_low
-    lassign [bin_of [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]] column_high row_high
-    for {set column $column_low} {$column <= $column_high} {incr column} {
-      for {set row $row_low} {$row <= $row_high} {incr row} {
-        set x [expr {[$core xMin] + ($column + 0.5) * $bin}]
-        set y [expr {[$core yMin] + ($row + 0.5) * $bin}]
-        if {$x > [$box xMin] - $halo_x && $x < [$box xMax] + $halo_x && $y > [$box yMin] - $halo_y && $y < [$box yMax] + $halo_y} {
-          dict set blocked [list $column $row] 1
-        }
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $bin_rows} {incr row} {
+      if {[kept_out [expr {[$core xMin] + ($column + 0.5) * $bin}] [expr {[$core yMin] + ($row + 0.5) * $bin}]] ne {}} {
+        dict set blocked [list $column $row] 1
       }
     }
   }
@@ -662,9 +668,9 @@ if {$stage eq "insert"} {
 
   # legalisation
   # Start cells are locked, so only the new cells move, into the sites that
-  # the fill cells left. The vertical limit of 100 um is under the height of
-  # an SRAM row (191 um): with 250 um, cells of the strip above the map SRAM
-  # jumped over the bank row to the high-energy channel. A free site on each
+  # the fill cells left. The bands are placement blockages for this step
+  # alone. The vertical limit of 100 um is under the height of an SRAM row
+  # (191 um): with 250 um, cells jumped over a bank row. A free site on each
   # side of a new cell keeps its pins reachable under the wires that already
   # run over the fill sites.
   foreach inst $new_insts {
@@ -683,8 +689,11 @@ if {$stage eq "insert"} {
       $inst setPlacementStatus $status
     }
   }
-  if {[info exists ::env(ECO1_DEV_STOP)]} {write_db $out_dir/dev_preplace.odb}
+  set blockages [lmap box $keep_out {odb::dbBlockage_create $block {*}$box}]
   legalise
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
   set displacement 0
   set longest {0 {}}
   foreach inst $new_insts {
@@ -783,8 +792,10 @@ if {$stage eq "insert"} {
   }
 
   # reset and scan enable
-  # Each flop joins the nearest net of the reset_core_n tree, and of the
-  # scan_en tree, that still has room under the fanout limit.
+  # Each flop joins the nearest buffered net of the reset_core_n tree, and
+  # of the scan_en tree, that still has room under the fanout limit. The
+  # root of the reset tree is an o21ai_1: flops hung on it read 3.4 ns of
+  # slew at the slow corner.
   proc tree_nets {root pin} {
     set found {}
     set pending [list $root]
@@ -800,7 +811,8 @@ if {$stage eq "insert"} {
           set used 1
         }
       }
-      if {$used} {
+      set driver [$net getFirstOutput]
+      if {$used && $driver ne "NULL" && [is_buffer [$driver getInst]]} {
         lappend found $net
       }
     }
@@ -1157,53 +1169,20 @@ if {$stage eq "insert"} {
   check_placement -verbose
   write_db $out_dir/eco1_placed.odb
 
-  if {![info exists ::env(ECO1_DEV_STOP)]} {
   # route
   set touched [destroy_changed_wires $signatures]
   global_route -end_incremental -congestion_report_file $report_dir/eco1_congestion.rpt
-
-  # Nets around the new cells are routed again too, from their guides. With
-  # only the changed nets rerouted, the new cells in the crowded strip above
-  # the map SRAM and in the spine beside it left the router 10,500
-  # violations after its first pass and 2,700 after its fourth (over an
-  # hour on 4 threads). A net is taken when one of its cells lies within
-  # 40 um of a new cell.
-  set near_bins {}
-  set bin [expr {20 * $dbu}]
-  foreach inst $new_insts {
-    lassign [centre $inst] x y
-    for {set dx -2} {$dx <= 2} {incr dx} {
-      for {set dy -2} {$dy <= 2} {incr dy} {
-        dict set near_bins [expr {$x / $bin + $dx}],[expr {$y / $bin + $dy}] 1
-      }
-    }
-  }
-  set nearby 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      lassign [centre [$iterm getInst]] x y
-      if {[dict exists $near_bins [expr {$x / $bin}],[expr {$y / $bin}]]} {
-        odb::dbWire_destroy [$net getWire]
-        incr nearby
-        break
-      }
-    }
-  }
   detailed_route -output_drc $report_dir/eco1_drc.rpt -verbose 1
   set router_violations [detailed_route_num_drvs]
-  puts $report "nets rerouted: $touched changed by the ECO, $nearby more near the new cells; router violations $router_violations"
+  puts $report "nets rerouted $touched, router violations $router_violations"
   close $report
+  write_db $out_dir/eco1_work.odb
   if {$router_violations > 0} {
     utl::error FLW 125 "the ECO route left $router_violations violations, see $report_dir/eco1_drc.rpt"
   }
-  write_db $out_dir/eco1_work.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/eco1.spef
-  }
 }
 
 if {$stage eq "finish"} {

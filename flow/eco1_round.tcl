@@ -125,29 +125,46 @@ if {$rounds == 0} {
 flush $report
 
 # start cells
-# Every cell of the start database is held: repair may only add buffers and
-# size the cells that the ECO brought. The flag is cleared before each
-# write, so the final database carries none.
 set start_cells {}
+set start_set {}
 if {$rounds > 0} {
   set handle [open $out_dir/eco1_start_cells.txt]
   foreach name [split [read -nonewline $handle] \n] {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
       lappend start_cells $inst
+      dict set start_set $inst 1
     }
   }
   close $handle
 }
-proc hold_start_cells {flag} {
-  foreach inst $::start_cells {
-    $inst setDoNotTouch $flag
+# Only the nets that reach a new cell are buffered for their limits: on an
+# untouched start net (coef_data[11]) insert_buffer stopped the round with
+# RSZ-3006.
+proc touched_by_eco {net} {
+  foreach iterm [$net getITerms] {
+    if {![dict exists $::start_set [$iterm getInst]]} {
+      return 1
+    }
   }
+  return 0
+}
+# Start cells are not held with dont_touch: repair then stops (RSZ-3003,
+# RSZ-3006) on any net with a held driver or load, instead of skipping it.
+# Repair may size a start cell, so its master is recorded, and a start cell
+# that keeps its master stays locked in legalisation while a resized one may
+# move. The resized cells are listed in the report.
+proc start_masters {} {
+  set masters {}
+  foreach inst $::start_cells {
+    dict set masters $inst [[$inst getMaster] getName]
+  }
+  return $masters
 }
 proc legalise {} {
   set held {}
   foreach inst $::start_cells {
-    if {[$inst getPlacementStatus] ni {LOCKED FIXED}} {
+    if {[dict get $::masters $inst] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] ni {LOCKED FIXED}} {
       lappend held $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }
@@ -166,20 +183,19 @@ define_process_corner -ext_model_index 0 X
 # then given up and the database keeps the round before.
 for {set round 1} {$round <= $rounds && ![clean $current]} {incr round} {
   set signatures [net_signatures]
-  hold_start_cells 1
   if {[catch {
     global_route -start_incremental
     set near_nets {}
     foreach name $near_names {
       set net [$block findNet $name]
-      if {$net ne "NULL"} {
+      if {$net ne "NULL" && [touched_by_eco $net]} {
         lappend near_nets $net
       }
     }
+    set masters [start_masters]
     buffer_near_limit_nets $near_nets eco1_${mode}_${corner}_${round}_limit
     repair_design -slew_margin 30 -cap_margin 35
   } message]} {
-    hold_start_cells 0
     puts $report "round $round given up: $message"
     break
   }
@@ -187,8 +203,13 @@ for {set round 1} {$round <= $rounds && ![clean $current]} {incr round} {
   unset_dont_use sg13g2_dlygate4sd3_1
   repair_timing -hold -hold_margin 0.08
   set_dont_use sg13g2_dlygate4sd3_1
+  set resized {}
+  dict for {inst master} $masters {
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend resized "[$inst getName] $master -> [[$inst getMaster] getName]"
+    }
+  }
   legalise
-  hold_start_cells 0
   set touched [destroy_changed_wires $signatures]
   global_route -end_incremental -congestion_report_file $report_dir/eco1_congestion.rpt
 
@@ -202,7 +223,10 @@ for {set round 1} {$round <= $rounds && ![clean $current]} {incr round} {
   read_spef [corner_spef $::env(ECO1_SPEF) $corner]
   read_mode_on_parasitics $mode
   set current [figures]
-  puts $report "round $round: rerouted $touched nets, [describe $current], router violations $router_violations"
+  puts $report "round $round: rerouted $touched nets, start cells resized [llength $resized], [describe $current], router violations $router_violations"
+  foreach line $resized {
+    puts $report "  resized $line"
+  }
   flush $report
   if {$router_violations > 0} {
     utl::error FLW 130 "the ECO route left $router_violations violations, see $report_dir/eco1_drc.rpt"
