@@ -9,6 +9,7 @@
     "rtl/det_fifo.sv",
     "rtl/line_writer.sv",
     "rtl/line_tracker.sv",
+    "rtl/map_range_check.sv",
     "rtl/column_mapper.sv",
     "rtl/line_reader.sv",
     "rtl/interpolator.sv",
@@ -72,7 +73,8 @@
       "+test=powerup",
       "+test=errors",
       "+test=sweeps",
-      "+test=review"
+      "+test=review",
+      "+test=map_range"
     ],
     "timescale": "1ns/1ps"
   },

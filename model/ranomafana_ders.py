@@ -94,12 +94,17 @@ def source_position(start, step, corr, x):
     return start + x * step + corr
 
 
+def advance_legal(advance):
+    return 0 <= advance < 2 * 4096
+
+
+def map_breaks(step, corr):
+    """Columns x whose source position moves back or by 2 pixels or more to x + 1."""
+    return [x for x in range(COLUMNS - 1) if not advance_legal(step + corr[x + 1] - corr[x])]
+
+
 def step_legal(step, corr):
-    for x in range(COLUMNS - 1):
-        advance = step + corr[x + 1] - corr[x]
-        if advance < 0 or advance >= 2 * 4096:
-            return False
-    return True
+    return not map_breaks(step, corr)
 
 
 def blend(a, b, weight):

@@ -65,6 +65,8 @@ LOST_BIT = (4, 5)
 MISSED_BIT = 6
 ACTIVE_BIT = 8
 QUEUED_BIT = 9
+MAP_RANGE_BIT = (10, 11)
+STICKY_BITS = tuple(range(7)) + MAP_RANGE_BIT
 
 OKAY = 0
 SLVERR = 2
@@ -322,18 +324,21 @@ class Run:
                           response=OKAY, comment=comment or f"write and read {address:#05x}")
         return self._add(command, self.axi_estimate(4 + aw_ahead + w_ahead + read_after))
 
-    def tick_write(self, time, offset, data, expect, mask=0xFFFFFFFF, address=STATUS, comment=""):
-        """A write taken at clk_core edge 8 after the first axi_clk edge past `time`, and a tick that the
-        script raises 2 ns after clk_core edge 8 + offset."""
+    def tick_write(self, time, offset, data, expect, mask=0xFFFFFFFF, address=STATUS, lead=0, strobe=0xF,
+                   comment=""):
+        """A write taken at clk_core edge 8 + 2 lead after the first axi_clk edge past `time`, and a tick
+        that the script raises 2 ns after clk_core edge 8 + offset."""
+        if not -7 <= offset <= 127 or not 0 <= lead <= 255:
+            raise ScheduleError(f"{self.name}: tick offset {offset} or write lead {lead} out of range")
         period = self.core_period(time)
         self.at(time, tolerance=0)
         index = self.tick(time + (8 + offset) * period + 2_000)
         self.scripted_ticks.add(index)
-        flags = 0xF | (OKAY << 4) | ((offset & 0xFF) << 8)
+        flags = (strobe & 0xF) | (OKAY << 4) | ((offset & 0xFF) << 8) | (lead << 16)
         command = Command(OP_TICK_WRITE, address=address, data=data, expect=expect, mask=mask, flags=flags,
-                          strobe=0xF, response=OKAY,
+                          strobe=strobe, response=OKAY,
                           comment=comment or f"write {address:#05x} with a tick at edge {offset:+d}, then read")
-        return self._add(command, self.axi_estimate(12))
+        return self._add(command, self.axi_estimate(12 + lead))
 
     def first_access(self, write, address, data=0, expect=None, mask=0xFFFFFFFF):
         release = self.block_resets[-1][1]
@@ -509,8 +514,8 @@ class Model:
         self.run = run
         self.pools = pools
         self.registers = {}
-        self.status_sets = {bit: [] for bit in range(7)}
-        self.status_clears = {bit: [] for bit in range(7)}
+        self.status_sets = {bit: [] for bit in STICKY_BITS}
+        self.status_clears = {bit: [] for bit in STICKY_BITS}
         self.stored = {HI: [], LO: []}
         self.slot_writes = {HI: [], LO: []}
         self.outputs = []
@@ -582,7 +587,7 @@ class Model:
                 start_high = previous_high
                 low = command.low_start
                 if command.op == OP_TICK_WRITE:
-                    duration = (AXI_TIMEOUT_CYCLES + 12) * 2 * BAG_PS
+                    duration = (AXI_TIMEOUT_CYCLES + 12 + ((command.flags >> 16) & 0xFF)) * 2 * BAG_PS
                 elif command.op in AXI_OPS:
                     delay = (command.flags >> 8) & 0xFF
                     ahead = ((command.flags >> 16) & 0xFF) + ((command.flags >> 24) & 0xFF)
@@ -609,15 +614,15 @@ class Model:
                 kind = address_kind(command.address)
                 if kind == "rw":
                     self.registers.setdefault(command.address, []).append(command)
-                elif kind == "status" and command.strobe & 1:
-                    for bit in range(7):
-                        if command.data >> bit & 1:
+                elif kind == "status":
+                    for bit in STICKY_BITS:
+                        if command.strobe >> (bit // 8) & 1 and command.data >> bit & 1:
                             self.status_clears[bit].append((command.low, command.high, self.run.commands.index(command)))
             if command.op in AXI_OPS and command.op not in (OP_FIRST_WRITE, OP_FIRST_READ):
                 if self.in_block_reset(command.low, command.high):
                     self.fail(f"host access during rst_n ({command.comment})")
         for assert_time, release in self.run.block_resets:
-            for bit in range(7):
+            for bit in STICKY_BITS:
                 self.status_clears[bit].append((assert_time, assert_time, None))
 
     def value_at(self, address, low, high, exclude=None):
@@ -644,6 +649,30 @@ class Model:
             else:
                 return "ambiguous"
         return value
+
+    def candidates(self, address, low, high):
+        """Every value that the register or map entry may hold somewhere in [low, high]."""
+        resettable = address < MAP_BASE
+        epoch_start = -1
+        if resettable:
+            for assert_time, release in self.run.block_resets:
+                if assert_time <= low:
+                    epoch_start = assert_time
+        value = reset_value(address)
+        mask = field_mask(address)
+        values = []
+        for command in self.registers.get(address, []):
+            if resettable and command.high < epoch_start:
+                continue
+            if command.high < low:
+                value = self.apply(value, command, mask)
+            elif command.low > high:
+                break
+            else:
+                values.append(value)
+                value = self.apply(value, command, mask)
+        values.append(value)
+        return set(values)
 
     def host_value(self, address, read):
         """Value seen by a host read, which follows every earlier host write in order."""
@@ -1103,6 +1132,48 @@ class Model:
             line.check = False
             line.reasons.append("overrun " + ", ".join(f"{rd.ENERGY_NAMES[e]} {result[e]}" for e in ENERGIES))
 
+    def map_range(self, line):
+        """MAP_RANGE events of one line, certain where every value the map and STEP may hold breaks the rule."""
+        period = line.period
+        if line.cut:
+            end = line.cut_time - 1
+        else:
+            end = line.end_high + 200_000
+        map_end = line.cut_time - 1 if line.cut else line.end_high
+        words = [self.candidates(MAP_BASE + 4 * x, line.start_low, map_end) for x in range(rd.COLUMNS)]
+        line.map_breaks = {}
+        for energy in ENERGIES:
+            steps = self.candidates(STEP[energy], line.start_low, line.start_high + 10 * period)
+            corr = []
+            for values in words:
+                if None in values:
+                    corr.append(None)
+                else:
+                    corr.append({rd.signed(v >> (16 * energy), 16) for v in values})
+            certain = []
+            maybe = False
+            for x in range(rd.COLUMNS - 1):
+                if corr[x] is None or corr[x + 1] is None:
+                    maybe = True
+                    continue
+                verdicts = {rd.advance_legal(step + b - a) for step in steps for a in corr[x] for b in corr[x + 1]}
+                if verdicts == {False}:
+                    certain.append(x)
+                elif False in verdicts:
+                    maybe = True
+            line.map_breaks[energy] = (certain, maybe)
+            sets = self.status_sets[MAP_RANGE_BIT[energy]]
+            for x in sorted({certain[0], certain[-1]}) if certain else []:
+                # the pair of x + 1 can't leave before the mapper has compared it
+                moved = self.progress(line.start_high + 100 * period, x + 2, False, period)
+                latest = end if moved is None else min(end, moved + 200_000)
+                if line.cut and latest >= line.cut_time - 1:
+                    sets.append((line.start_low, line.cut_time - 1, False))
+                else:
+                    sets.append((line.start_low, latest, True))
+            if maybe:
+                sets.append((line.start_low, end, False))
+
     # status and reads
 
     def status_bit(self, bit, low, high, order):
@@ -1121,11 +1192,9 @@ class Model:
         for s_low, s_high, certain in self.status_sets[bit]:
             if last is not None and s_high < last[0]:
                 continue
-            if last is not None and s_low <= last[1]:
-                return "X"
             if s_low > high:
                 continue
-            if s_high < low and certain:
+            if s_high < low and certain and (last is None or s_low > last[1]):
                 value = 1
             elif value == 0:
                 value = "X"
@@ -1134,7 +1203,7 @@ class Model:
     def status_word(self, low, high, order):
         value = 0
         mask = 0
-        for bit in range(7):
+        for bit in STICKY_BITS:
             state = self.status_bit(bit, low, high, order)
             if state != "X":
                 mask |= 1 << bit
@@ -1145,7 +1214,7 @@ class Model:
             if state != "X":
                 mask |= 1 << bit
                 value |= state << bit
-        mask |= 0xFFFFFC80
+        mask |= 0xFFFFF080
         return value, mask
 
     def line_state(self, low, high, queued):
@@ -1258,6 +1327,7 @@ class Model:
         for line in self.outputs:
             self.line_data(line)
             self.overrun(line)
+            self.map_range(line)
         self.checks()
         self.reads()
         return self

@@ -41,7 +41,10 @@ module column_mapper #(
   output logic        column_first,
   output logic        column_last,
   output logic [26:8] position_hi,
-  output logic [26:8] position_lo
+  output logic [26:8] position_lo,
+
+  output logic        map_range_hi,
+  output logic        map_range_lo
 );
 
   localparam int HALF = (TAPS - 1) / 2;
@@ -256,5 +259,22 @@ module column_mapper #(
     column_first <= stage_first[2];
     column_last <= stage_last[2];
   end
+
+  // map range flags
+  // The check takes only flops and the SRAM capture data, so its compare stays
+  // out of the cycle of the map read and the position add.
+  map_range_check u_range_check (
+    .clk(clk),
+    .reset_n(reset_n),
+    .stage_valid(stage_valid[2]),
+    .stage_first(stage_first[2]),
+    .stage_odd(stage_odd[2]),
+    .odd_correction(odd_correction),
+    .sram_read_data(sram_read_data[31:0]),
+    .line_step_hi(line_step_hi),
+    .line_step_lo(line_step_lo),
+    .map_range_hi(map_range_hi),
+    .map_range_lo(map_range_lo)
+  );
 
 endmodule

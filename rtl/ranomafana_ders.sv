@@ -106,6 +106,8 @@ module ranomafana_ders #(
 
   logic          range_hi;
   logic          range_lo;
+  logic          map_range_hi;
+  logic          map_range_lo;
   logic          missed_line;
   logic          tracker_overrun_hi;
   logic          tracker_overrun_lo;
@@ -389,6 +391,8 @@ module ranomafana_ders #(
     .map_read_data(map_read_data),
     .range_hi(range_hi),
     .range_lo(range_lo),
+    .map_range_hi(map_range_hi),
+    .map_range_lo(map_range_lo),
     .missed_line(missed_line),
     .overrun_hi(overrun_hi),
     .overrun_lo(overrun_lo),
@@ -686,7 +690,9 @@ module ranomafana_ders #(
     .column_first(column_first),
     .column_last(column_last),
     .position_hi(position_hi),
-    .position_lo(position_lo)
+    .position_lo(position_lo),
+    .map_range_hi(map_range_hi),
+    .map_range_lo(map_range_lo)
   );
 
   // high-energy datapath

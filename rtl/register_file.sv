@@ -55,6 +55,8 @@ module register_file #(
 
   input  logic        range_hi,
   input  logic        range_lo,
+  input  logic        map_range_hi,
+  input  logic        map_range_lo,
   input  logic        missed_line,
   input  logic        overrun_hi,
   input  logic        overrun_lo,
@@ -103,6 +105,10 @@ module register_file #(
   logic        status_clear;
   logic [6:0]  status_event;
   logic [6:0]  sticky;
+  logic        map_range_write;
+  logic        map_range_write_seen;
+  logic        map_range_clear;
+  logic [1:0]  map_range;
   logic [15:0] line_count;
 
   // handshake
@@ -313,7 +319,7 @@ module register_file #(
     read_value = {32{map_select}} & map_read_data;
     read_value = read_value | {20'd0, {12{coef_select}} & coef_current};
     read_value = read_value | {31'd0, register_select[0] & enable};
-    read_value = read_value | {22'd0, {10{register_select[1]}} & {line_queued, line_active, 1'b0, sticky}};
+    read_value = read_value | {20'd0, {12{register_select[1]}} & {map_range, line_queued, line_active, 1'b0, sticky}};
     read_value = read_value | {16'd0, {16{register_select[2]}} & tick_rate};
     read_value = read_value | {28'd0, {4{register_select[3]}} & 4'(TAPS)};
     read_value = read_value | {16'd0, {16{register_select[4]}} & delay_hi};
@@ -345,6 +351,28 @@ module register_file #(
       sticky <= '0;
     end else begin
       sticky <= status_event | sticky & ~({7{status_clear}} & write_data[6:0]);
+    end
+  end
+
+  // The map range flags clear through byte lane 1 and keep their own
+  // first-cycle flop, because a write with lane 0 low never sets
+  // status_write_seen and would clear in both clk_core cycles.
+  assign map_range_write = write_pending & register_select[1] & write_strobe[1];
+  assign map_range_clear = map_range_write & ~map_range_write_seen;
+
+  always_ff @(posedge clk_core or negedge reset_core_n) begin
+    if (!reset_core_n) begin
+      map_range_write_seen <= 1'b0;
+    end else begin
+      map_range_write_seen <= map_range_write;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge reset_core_n) begin
+    if (!reset_core_n) begin
+      map_range <= '0;
+    end else begin
+      map_range <= {map_range_lo, map_range_hi} | map_range & ~({2{map_range_clear}} & write_data[11:10]);
     end
   end
 

@@ -103,6 +103,7 @@ module ranomafana_ders_tb;
 
   // case data
   string       test_name;
+  string       case_root;
   string       case_folder;
   logic [31:0] script [SCRIPT_WORDS];
   logic [31:0] plan [2][PLAN_WORDS];
@@ -210,7 +211,8 @@ module ranomafana_ders_tb;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       $display("note: +period_ns=%0.4f given, the case files set every clock", period_ns);
     end
-    case_folder = {"tests/cases/", test_name};
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+    case_folder = {case_root, "/", test_name};
 
     for (int i = 0; i < SCRIPT_WORDS; i++) script[i] = '1;
     for (int i = 0; i < PLAN_WORDS; i++) begin
@@ -225,8 +227,8 @@ module ranomafana_ders_tb;
     $readmemh({case_folder, "/ticks.hex"}, tick_plan);
     $readmemh({case_folder, "/lines.hex"}, line_plan);
     $readmemh({case_folder, "/expect.hex"}, expected);
-    $readmemh("tests/cases/pool_hi.hex", pool_hi);
-    $readmemh("tests/cases/pool_lo.hex", pool_lo);
+    $readmemh({case_root, "/pool_hi.hex"}, pool_hi);
+    $readmemh({case_root, "/pool_lo.hex"}, pool_lo);
     for (int i = 0; i < PLAN_WORDS; i++) begin
       plan[0][i] = plan_hi[i];
       plan[1][i] = plan_lo[i];
@@ -789,14 +791,16 @@ module ranomafana_ders_tb;
     axi_free_ps = now_ps();
   endtask
 
-  // a write taken at clk_core edge 8 from an axi_clk edge, then a read back
+  // a write taken at clk_core edge 8 + 2 lead from an axi_clk edge, then a read back
   // The tick rises 2 ns after clk_core edge 8 + offset, well clear of the edge
   // that samples it, so its synchronizer delay is exact.
   task automatic tick_write(input logic [12:0] address, input logic [31:0] data, input logic [31:0] wanted,
                             input logic [31:0] mask, input logic [31:0] flags);
     int offset;
+    int lead;
     longint high_ps;
     offset = int'(signed'(flags[15:8]));
+    lead = int'(flags[23:16]);
     if (ticks_sent >= tick_count || !tick_plan[2 * ticks_sent + 1][31] || offset < -7) begin
       fail($sformatf("write %04x: no scripted tick is due for offset %0d", address, offset));
       return;
@@ -813,13 +817,13 @@ module ranomafana_ders_tb;
         enc_tick = 1'b0;
       end
       begin
-        repeat (7) @(posedge out_clk);
+        repeat (7 + 2 * lead) @(posedge out_clk);
         #2.0;
         if (!(axi_awvalid && axi_awready && axi_wvalid && axi_wready))
           fail($sformatf("write %04x is not taken at the planned clk_core edge", address));
       end
     join_none
-    repeat (2) @(posedge axi_clk);
+    repeat (2 + lead) @(posedge axi_clk);
     #0.5;
     axi_transfer(1'b1, 1'b0, address, data, 32'd0, 32'd0, {26'd0, flags[5:0]}, 1'b0);
     axi_transfer(1'b0, 1'b1, address, 32'd0, wanted, mask, {26'd0, flags[5:4], 4'd0}, 1'b0);
