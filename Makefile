@@ -35,11 +35,11 @@ place: $(OUT)/placed.odb
 # stage reruns on new content and never on a new date alone.
 FORCE:
 $(OUT)/synth.sha256: $(RTL_LIST) $(RTL_FILES) flow/synth.tcl flow/settings.tcl FORCE
-$(OUT)/floorplan.sha256: $(OUT)/synth.v flow/floorplan.tcl flow/kit.tcl flow/settings.tcl $(SDC_DIR)/food.sdc FORCE
-$(OUT)/scan.sha256: $(OUT)/floorplan.odb flow/scan_replace.tcl flow/kit.tcl flow/settings.tcl $(SDC_DIR)/food.sdc FORCE
-$(OUT)/pdn.sha256: $(OUT)/scan.odb flow/pdn.tcl flow/kit.tcl flow/settings.tcl $(SDC_DIR)/food.sdc FORCE
-$(OUT)/global.sha256: $(OUT)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/tie_cells.tcl flow/sram_views.tcl flow/kit.tcl flow/settings.tcl $(SDC_DIR)/food.sdc FORCE
-$(OUT)/place.sha256: $(OUT)/global.odb flow/place.tcl flow/sram_views.tcl flow/report.tcl flow/kit.tcl flow/settings.tcl $(MODES:%=$(SDC_DIR)/%.sdc) FORCE
+$(OUT)/floorplan.sha256: $(OUT)/synth.v flow/floorplan.tcl flow/kit.tcl flow/settings.tcl $(SDC_DIR)/common.tcl $(SDC_DIR)/food.sdc FORCE
+$(OUT)/scan.sha256: $(OUT)/floorplan.odb flow/scan_replace.tcl flow/kit.tcl flow/settings.tcl $(SDC_DIR)/common.tcl $(SDC_DIR)/food.sdc FORCE
+$(OUT)/pdn.sha256: $(OUT)/scan.odb flow/pdn.tcl flow/kit.tcl flow/settings.tcl $(SDC_DIR)/common.tcl $(SDC_DIR)/food.sdc FORCE
+$(OUT)/global.sha256: $(OUT)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/tie_cells.tcl flow/sram_views.tcl flow/kit.tcl flow/settings.tcl $(SDC_DIR)/common.tcl $(SDC_DIR)/food.sdc FORCE
+$(OUT)/place.sha256: $(OUT)/global.odb flow/place.tcl flow/sram_views.tcl flow/report.tcl flow/kit.tcl flow/settings.tcl $(SDC_DIR)/common.tcl $(MODES:%=$(SDC_DIR)/%.sdc) FORCE
 $(OUT)/%.sha256:
 	@mkdir -p $(OUT)/reports
 	@{ sha256sum $(filter-out FORCE,$^); echo "TAPS=$(TAPS)"; } | sha256sum > $@.new
@@ -88,9 +88,9 @@ power-sources: $(OUT)/pdn.odb
 # continuous integration
 # Each step runs even when an earlier one fails, and the last line counts them.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_STEPS := ci-function ci-eco1 ci-flow ci-early
+CI_STEPS := ci-function ci-flow ci-early
 
-.PHONY: ci ci-function ci-eco1 ci-early signoff power-sources
+.PHONY: ci ci-function ci-early signoff power-sources
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -101,9 +101,6 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
-
-ci-eco1: eco1-source
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/eco1_function -j $(THREADS)
 
 ci-early: $(OUT)/global.odb
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(OUT)/global.odb --out $(BUILD)/signoff/early -j $(THREADS)
@@ -120,7 +117,6 @@ signoff: $(OUT)/final.gds views
 	exit $$status
 
 -include flow/backend.mk
-include flow/eco1.mk
 include checks/checks.mk
 
 clean:

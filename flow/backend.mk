@@ -1,7 +1,7 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 PYTHON_EXE ?= python3
-BACKEND_TCL := flow/sram_views.tcl flow/kit.tcl flow/settings.tcl $(MODES:%=$(SDC_DIR)/%.sdc)
+BACKEND_TCL := flow/sram_views.tcl flow/kit.tcl flow/settings.tcl $(SDC_DIR)/common.tcl $(MODES:%=$(SDC_DIR)/%.sdc)
 
 .PHONY: cts route eco final gds views
 cts: $(OUT)/cts.odb
@@ -19,7 +19,7 @@ $(OUT)/route.sha256: $(OUT)/cts.odb flow/route.tcl flow/sram_diodes.tcl $(BACKEN
 $(OUT)/eco.sha256: $(OUT)/route.odb flow/eco.tcl flow/limits.tcl flow/electrical.tcl flow/sram_diodes.tcl flow/backend.mk $(BACKEND_TCL) FORCE
 $(OUT)/final.sha256: $(OUT)/eco.odb flow/finish.tcl $(BACKEND_TCL) FORCE
 $(OUT)/gds.sha256: $(OUT)/final.odb flow/stream.py FORCE
-VIEW_TCL := flow/views.tcl $(BACKEND_TCL) $(SDC_DIR)/common.tcl
+VIEW_TCL := flow/views.tcl $(BACKEND_TCL)
 $(OUT)/netlist.sha256 $(OUT)/abstract.sha256: $(OUT)/final.odb $(VIEW_TCL) FORCE
 $(OUT)/view_slow.sha256: $(OUT)/final.odb $(OUT)/final_slow.spef $(OUT)/$(DESIGN)_food.sdc $(VIEW_TCL) FORCE
 $(OUT)/view_typ.sha256: $(OUT)/final.odb $(OUT)/final_typ.spef $(OUT)/$(DESIGN)_food.sdc $(VIEW_TCL) FORCE
