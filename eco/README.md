@@ -1,6 +1,8 @@
 # ECO 1: column-map range flags
 
-ECO 1 adds the column-map range flags MAP_RANGE_HI and MAP_RANGE_LO of STATUS (Ranomafana-DERS interface, section Column mapping) to the released layout. The released RTL, scripts and database stay as they are, so that make still rebuilds the release database. The ECO is a script on that database, and its RTL and bench changes are kept here as patches.
+ECO 1 adds the column-map range flags MAP_RANGE_HI and MAP_RANGE_LO of STATUS (Ranomafana-DERS interface, section Column mapping) to the release 1.1 layout, as a script on that release's database, with its RTL and bench changes kept here as patches.
+
+The patches are now part of the RTL, the testbench and the model, and the block's layout synthesizes the flags with everything else, so the ECO is outside the build and CI. Its scripts and targets run at commit 2663e71, whose RTL is release 1.1's and whose Makefile includes flow/eco1.mk. At that commit the ECO stage had not run to a final database: its insert step and one timing round had run on the release database, and the other rounds, fill, extraction and GDS had not. The patches do not apply to later commits.
 
 | File | Contents |
 |---|---|
@@ -20,8 +22,6 @@ make copies every committed file to `$(BUILD)/eco1/src`, applies rtl.patch and t
 | `eco1-views` | GDS and hand-off views of the ECO database, made by the block's own recipes with OUT in the ECO folder |
 | `eco1-checks` | the own checks on the ECO layout, run from the copy (`ECO_CHECKS=scan-flush` runs one) |
 | `ci-eco1` | design and bench of the ECO configuration, a step of `make ci` |
-
-`make signoff` and `make views` build the block alone, since the ECO stage has not yet run to a database; the targets above build the ECO's part.
 
 The bench runs from the project's root, so the generated design.json adds `+cases=` with the copy's test cases to every run, and the runs keep the names of the block's. The patched testbench must read its case folder from that plusarg, and the generator stops if it does not.
 
