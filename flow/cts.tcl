@@ -58,6 +58,22 @@ foreach name {u_mux_ref.u_nand_a u_mux_ref.u_nand_b u_mux_test.u_nand_a u_mux_te
 place_row [instances u_mux_ref.*] $x_switch $y_switch
 place_row [instances u_mux_test.*] $x_switch [expr {$y_switch + 2 * $row_height}]
 place_row [instances u_det_clk_mux] [dict get $clock_pins clk_det] $y_switch
+# tick toggle
+# enc_tick clocks one flop, the tick toggle, from the port buffer beside its
+# pin. The flop goes beside that buffer, so that its clock wire is short and
+# needs no tree.
+set tick_buffer [lindex [instances input_buffer_enc_tick*] 0]
+set tick_flops {}
+foreach inst [instances tick_toggle*] {
+  if {[$inst findITerm CLK] ne "NULL"} {
+    lappend tick_flops $inst
+  }
+}
+if {$tick_buffer eq "" || [llength $tick_flops] != 1} {
+  utl::error FLW 42 "expected the enc_tick port buffer and one tick toggle, found [llength $tick_flops] toggles"
+}
+lassign [location [$tick_buffer findITerm X]] x_tick y_tick
+place_row $tick_flops [expr {$x_tick + 3}] [expr {[[$block getCoreArea] yMin] / double($dbu) + $row_height}]
 
 # root gates
 set root_gates [instances u_gate_*.u_icg]
@@ -67,7 +83,7 @@ if {[llength $root_gates] != 6} {
 place_row [lrange $root_gates 0 2] [expr {$x_middle - 12}] $y_middle
 place_row [lrange $root_gates 3 5] [expr {$x_middle - 12}] [expr {$y_middle + $row_height}]
 detailed_placement
-foreach inst [concat [instances u_mux_ref.*] [instances u_mux_test.*] [instances u_det_clk_mux] $root_gates] {
+foreach inst [concat [instances u_mux_ref.*] [instances u_mux_test.*] [instances u_det_clk_mux] $tick_flops $root_gates] {
   $inst setPlacementStatus FIRM
 }
 

@@ -214,6 +214,11 @@ proc first_stage {inst} {
     if {[info exists ::branch_of_flop($source)]} {
       return [expr {[clock_root $source] ne [clock_root $inst]}]
     }
+    # An unscanned flop, such as the tick toggle on enc_tick, is walked to
+    # its own clock.
+    if {[$source findITerm CLK] ne "NULL"} {
+      return [expr {[clock_branch [[$source findITerm CLK] getNet]] ne [clock_root $inst]}]
+    }
     set inputs {}
     foreach iterm [$source getITerms] {
       if {[$iterm isInputSignal]} {

@@ -81,7 +81,7 @@ set scan_flop_twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
-set scan_unscanned {u_mux_ref.* u_mux_test.*}
+set scan_unscanned {u_mux_ref.* u_mux_test.* tick_toggle*}
 set lockup_latch sg13g2_dllrq_1
 set chain_balance_pct 1.0
 

@@ -86,14 +86,14 @@ module line_tracker (
   assign line_complete[0] = line_complete_hi;
   assign line_complete[1] = line_complete_lo;
 
-  // tick edge
-  // tick_previous resets high so that a level already high at reset release
-  // is not taken as a tick.
-  assign tick = tick_level & ~tick_previous;
+  // tick
+  // tick_level is the synchronized toggle of the encoder tick, so each change
+  // of it is one tick.
+  assign tick = tick_level ^ tick_previous;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      tick_previous <= 1'b1;
+      tick_previous <= 1'b0;
     end else begin
       tick_previous <= tick_level;
     end
@@ -169,6 +169,9 @@ module line_tracker (
   end
 
   // selection per energy
+  // The window is lines W - 5 to W - 1, W being line_count. Line W may have
+  // begun at the tick, and at the detector's full rate lines W + 1 and W + 2
+  // can start within one output line and write the slots of W - 7 and W - 6.
   // The search is a two-stage pipeline, oldest line of the window first.
   // current holds the difference to the line before pointer and previous the
   // one before that, so a match selects line A at pointer - 2.
@@ -211,7 +214,7 @@ module line_tracker (
           IDLE: begin
             if (start) begin
               target[e] <= {belt_ticks, 8'd0} - {4'd0, delay[e]};
-              pointer[e] <= line_count[e] + 3'd2;
+              pointer[e] <= line_count[e] + 3'd3;
               window_end[e] <= line_count[e];
               current_present[e] <= 1'b0;
               quotient[e] <= '0;

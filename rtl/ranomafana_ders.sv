@@ -69,6 +69,7 @@ module ranomafana_ders #(
   logic          reset_det_n;
   logic          det_reset_request_n;
   logic          divider_enable;
+  logic          tick_toggle;
   logic          tick_level;
   logic          flush_request;
 
@@ -321,18 +322,34 @@ module ranomafana_ders #(
     .reset_n_out(reset_det_n)
   );
 
+  // encoder tick
+  // Each rising edge of enc_tick toggles tick_toggle, and the tracker takes a
+  // tick at each change of the synchronized level. clk_core stops for up to
+  // 42.4 ns in a clock switch, longer than a high or low phase of enc_tick
+  // may be, while ticks are at least 2 us apart, so the level stays for many
+  // clk_core cycles and no tick is lost in a stop. The flop is cleared by
+  // rst_n directly: enc_tick is low for 50 ns after rst_n rises, so no edge
+  // comes near the release. It is left out of scan, since its clock is enc_tick
+  // in every mode.
+  always_ff @(posedge enc_tick or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_toggle <= 1'b0;
+    end else begin
+      tick_toggle <= ~tick_toggle;
+    end
+  end
+
   // synchronizers
-  // Both reset high, so a tick level already high at reset release is not a
-  // tick, and a core reset asks for a flush of its own.
   sync_bit #(
-    .RESET_VALUE(1'b1)
+    .RESET_VALUE(1'b0)
   ) u_tick_sync (
     .clk(clk_core),
     .reset_n(reset_core_n),
-    .data_in(enc_tick),
+    .data_in(tick_toggle),
     .data_out(tick_level)
   );
 
+  // Reset high, so a core reset asks for a flush of its own.
   sync_bit #(
     .RESET_VALUE(1'b1)
   ) u_flush_sync (

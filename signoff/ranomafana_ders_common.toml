@@ -10,6 +10,16 @@ sdc = ["constraints/baggage.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The encoder tick clocks one flop, the tick toggle, and the limits give it no clock. Its period and
+# uncertainty are the project's: 40 ns is shorter than the 60 ns of enc_tick's shortest high and low
+# phases, and the setup uncertainty is 3% of the period, as for every other clock. In shift the "*"
+# entry of the limits binds it.
+[[timing.clock]]
+name = ["enc_tick"]
+modes = ["food", "baggage"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 # drive, load and shift budgets, which the limits leave to the project
 [[timing.port]]
 name = ["*"]
@@ -35,8 +45,14 @@ reason = "the mux select is caught on the falling edge of each reference clock b
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["enc_tick", "rst_det_n"]
-reason = "belt-encoder tick and the detector reset as a flush request, each through a sync_bit into clk_core"
+from = ["tick_toggle", "rst_det_n"]
+reason = "the belt-encoder tick as the level of a flop that each rising edge of enc_tick toggles, and the detector reset as a flush request, each through a sync_bit into clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["tick_toggle"]
+reason = "rst_n clears the tick toggle, which is clocked by enc_tick, directly and not through a synchronizer, because a synchronizer on enc_tick would release only after two ticks and lose them. The interface holds enc_tick low for 50 ns after rst_n rises, so no edge of the toggle's clock comes near the release"
 
 [[crossing]]
 scheme = "reset"
