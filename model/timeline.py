@@ -41,6 +41,10 @@ READY_RANDOM = 2
 RESET_BLOCK = 1
 RESET_DET = 2
 
+# tick flags in ticks.hex, above the high time
+STOP_LOW = 1 << 29
+STOP_HIGH = 1 << 30
+
 # line flags in lines.hex
 LINE_CHECK = 1
 LINE_LATENCY = 2
@@ -235,11 +239,13 @@ class Run:
         self.det_resets = []
         self.tck_half = 0
         self.scripted_ticks = set()
+        self.stop_ticks = {}
         self.allow_unchecked = set()
         self.expect_overrun = {}
         self.load_tick = None
         self.avoid = []
         self.reader_reach_pixels = 256
+        self.tick_margin_cycles = 200
         self.commands.append(Command(OP_CONFIG, comment="clock phases"))
 
     # clocks
@@ -802,17 +808,17 @@ class Model:
             previous = (time, high)
 
     def tick_margin(self, time):
-        margin = 200 * self.period(time)
+        margin = self.run.tick_margin_cycles * self.period(time)
         for energy in ENERGIES:
             for line in self.slot_writes[energy]:
                 if line.first_low is None:
                     continue
                 if line.sol_time - margin <= time <= line.first_high + margin:
-                    self.fail(f"tick at {time / 1000:.1f} ns within 200 cycles of the first word of a "
+                    self.fail(f"tick at {time / 1000:.1f} ns within {self.run.tick_margin_cycles} cycles of the first word of a "
                               f"{rd.ENERGY_NAMES[energy]} line at {line.sol_time / 1000:.1f} ns")
             for line in self.stored[energy]:
                 if line.complete_low - margin <= time <= line.complete_high + margin:
-                    self.fail(f"tick at {time / 1000:.1f} ns within 200 cycles of the completion of a "
+                    self.fail(f"tick at {time / 1000:.1f} ns within {self.run.tick_margin_cycles} cycles of the completion of a "
                               f"{rd.ENERGY_NAMES[energy]} line at {line.complete_low / 1000:.1f} ns")
 
     def tick_times(self, epoch):

@@ -129,9 +129,13 @@ patch = "tests/faults/dr16_detector_reset_in_core.patch"
 fails = "bench:run/test=resets"
 
 [[fault]]
-patch = "tests/faults/dr17_five_line_window.patch"
-fails = "bench:run/test=review"
+patch = "tests/faults/dr17_six_line_window.patch"
+fails = "bench:run/test=baggage"
 
 [[fault]]
 patch = "tests/faults/dr18_tick_not_queued.patch"
 fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/faults/tick_sampled_by_core.patch"
+fails = "bench:run/test=clocks"

@@ -396,8 +396,14 @@ module ranomafana_ders_tb;
   end
 
   // encoder ticks
+  // A tick marked for a clk_core stop checks that out_clk has no rising edge
+  // in its high phase, or in the low phase before it, so that a change of the
+  // clock switch can't quietly move it out of the stop.
   initial begin
+    longint edges_at_fall;
+    longint edges_at_rise;
     wait (configured);
+    edges_at_fall = 0;
     for (int i = 0; i < tick_count; i++) begin
       if (tick_plan[2 * i + 1][31]) begin
         @(posedge enc_tick);
@@ -406,11 +412,17 @@ module ranomafana_ders_tb;
         @(negedge enc_tick);
       end else begin
         wait_until_ps(longint'(tick_plan[2 * i]));
+        if (tick_plan[2 * i + 1][29] && out_edges != edges_at_fall)
+          fail($sformatf("tick %0d: out_clk rose in the low phase before it, which was to lie in a clock stop", i));
         enc_tick = 1'b1;
+        edges_at_rise = out_edges;
         tick_edge[i] = out_edges;
         ticks_sent = i + 1;
-        #(ns_of(longint'(tick_plan[2 * i + 1])));
+        #(ns_of(longint'(tick_plan[2 * i + 1][28:0])));
         enc_tick = 1'b0;
+        if (tick_plan[2 * i + 1][30] && out_edges != edges_at_rise)
+          fail($sformatf("tick %0d: out_clk rose in its high phase, which was to lie in a clock stop", i));
+        edges_at_fall = out_edges;
       end
     end
   end
@@ -805,7 +817,7 @@ module ranomafana_ders_tb;
       fail($sformatf("write %04x: no scripted tick is due for offset %0d", address, offset));
       return;
     end
-    high_ps = longint'(tick_plan[2 * ticks_sent + 1][30:0]);
+    high_ps = longint'(tick_plan[2 * ticks_sent + 1][28:0]);
     @(posedge axi_clk);
     #1.0;
     fork
