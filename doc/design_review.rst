@@ -15,8 +15,8 @@ The plan was reviewed against the requirements before design work started, and a
    * - DR-1
      - A selected line is overwritten while it is read. At the detector's full rate a line arrives every 8.19 us and an output line lasts 8.90 us (food) or 12.8 us (baggage), so a line selected six or seven lines back is passed by the writer in mid-line, and nothing is flagged. Back-pressure stretches any line the same way.
      - serious
-     - Lines W - 6 to W - 1 only, and OVERRUN when the writer reaches a word of a line in use before the reader has fetched it (see DR-17).
-     - ``test=back_pressure`` (lines at full rate, lag at the edge of the range, and a held out_ready that must set OVERRUN), ``test=baggage``
+     - Lines W - 5 to W - 1 only, and OVERRUN when the writer reaches a word of a line in use before the reader has fetched it. W counts complete lines and line W has usually begun at the tick, so lines W + 1 and W + 2 can both start within an output line of 9.77 us (food) or 14.05 us (baggage) and overwrite W - 7 and W - 6, while W + 3 starts at least 16.38 us after the tick (see DR-17).
+     - ``test=baggage`` (both streams at full rate with out_ready high and the tick when 200 of line W's words are stored: a target between W - 6 and W - 5 is out of range with OVERRUN clear, and four lines between W - 5 and W - 4 give every pair exact with OVERRUN and RANGE clear; then a food line with the tick at word 236 and A = W - 5), ``test=back_pressure`` (lag at the edge of the range, and a held out_ready that must set OVERRUN)
    * - DR-2
      - The writer is slower than the detector. Two pops per word with a one-word buffer give 0.333 words per cycle in baggage against 0.391 needed, so the FIFO overflows within about 140 cycles.
      - serious
@@ -95,13 +95,18 @@ The plan was reviewed against the requirements before design work started, and a
    * - DR-17
      - With legal lines W - 5 to W - 1, rows four lines apart can't both be inside the range at any belt position, and at 3.5 lines half of the output lines are illegal.
      - serious
-     - Legal lines W - 6 to W - 1, overrun detected per word, and a limit of three lines between the rows, which leaves one line for jitter.
-     - ``test=review`` (rows three lines apart at the edge of the range)
+     - Legal lines W - 5 to W - 1, overrun detected per word, and a limit of two lines between the rows, which leaves one line for jitter. A sixth line, W - 6, can't be admitted, because line W + 2 can overwrite it during the output line (DR-1).
+     - ``test=review`` (rows two lines apart at the edge of the range)
    * - DR-18
      - An encoder tick during an active output line (back-pressure stretches a line past the next tick) has no defined result, so the framer and the model can't agree.
      - moderate
      - Every tick advances the belt position. One tick is queued with its own selection, and a further one sets MISSED_LINE and produces no line.
      - ``test=errors``, ``test=review``
+   * - DR-28
+     - An encoder tick of the minimum width is lost in a clock switch. clk_core stops for up to 42.4 ns when clk_sel changes, longer than enc_tick's minimum high or low phase of 30 ns, so a tick that rises after the last edge of the old reference and falls before the first edge of the new one is never sampled, and N stays one low for every later selection. A low phase inside the stop hides the next rising edge in the same way.
+     - serious
+     - enc_tick clocks a toggle flop, cleared by rst_n, and the toggle's level is synchronized into clk_core, where the tracker takes a tick at each change. The level holds for the 2 us between ticks, so a stop can't hide it.
+     - ``test=clocks`` (a 30 ns high phase and a 30 ns low phase of enc_tick inside the stop of food-to-baggage switches, and ticks rising inside baggage-to-food stops, each followed by a line compared with the model)
 
 The findings that needed a layout run were judged on the first full pass (run r09), on the pass of run r10 and on the closure pass of run r13, each a ``make signoff`` of a clean checkout from r10 on. DR-8: clk_core insertion delay 2.742 ns at the slow corner at one sink in r13 and 2.592 ns at the next, skew 0.6205 ns (2.674 and 0.496 ns in r10, ``make clock-report``); the gating setup and hold checks pass in every sign-off run. DR-9: static drop 0.101% in r13 (0.118% in r10) with sources at the stated crossings. DR-10 and DR-12: the shortest clk_core phase during switches at every clk_core sink is 4.285 ns at the slow corner in r13, with 73 sinks under 4.3 ns behind the tracker position table's write-enable gates, and 4.323 ns at the fast corner in r13. r10 was measured at one probe flop (4.303 ns), and measured again at every sink it reads 4.182 ns (``make mux-phases``, run r11). DR-11: hold passes in every mode at the slow, typical and fast corners in r13 (+0.058 ns at the fast corner).
 

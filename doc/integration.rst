@@ -173,7 +173,7 @@ Clocks
      - 40.0 ns (25 MHz) at least
      - scan shift only, static otherwise
 
-The reference selected by clk_sel must run whenever the block is out of reset, and both references must run through a change of clk_sel, because the switch waits for a falling edge of the old clock and then of the new one. The constraints take these four clocks at 50% duty cycle, and give every clock a setup uncertainty of 3% of its period and a hold uncertainty of 0.05 ns. In food and baggage mode the constraints hold tck low.
+The reference selected by clk_sel must run whenever the block is out of reset, and both references must run through a change of clk_sel, because the switch waits for a falling edge of the old clock and then of the new one. Both references must also run while rst_n is low at power-up, for at least two periods each, because each side of the reference switch clears its enable only on its own clock's falling edge. The constraints take these four clocks at 50% duty cycle, and give every clock a setup uncertainty of 3% of its period and a hold uncertainty of 0.05 ns. In food and baggage mode the constraints hold tck low.
 
 The stream and the host port are timed to the forwarded clocks, and the framer and the host must launch and sample on these pins, not on ref_food or ref_bag.
 
@@ -221,7 +221,7 @@ rst_n and rst_det_n are active low. Both assert asynchronously and are released 
      - 64 ns
      - as rst_n, counted from the later release
 
-At power-up the chip holds rst_n low with test_mode and scan_en low and tck static. rst_n then also clears the tck side of the test clock switch, so clk_core starts from the selected reference whatever state the flops power up in. The testbench runs both references and clk_det through every reset, and the counts above are not given for a clock that stops during reset. After rst_n rises, enc_tick must be low for at least 50 ns before the first tick counts.
+At power-up the chip holds rst_n low with test_mode and scan_en low and tck static. rst_n then also clears the tck side of the test clock switch, so clk_core starts from the selected reference whatever state the flops power up in, once both references have run through the power-up reset. The testbench runs both references and clk_det through every reset, and the counts above are not given for a clock that stops during reset. After rst_n rises, enc_tick must be low for at least 50 ns before the first tick counts.
 
 Port budgets
 ------------
@@ -256,13 +256,18 @@ An input budget is the latest (max) and earliest (min) arrival at the block's pi
      - test_mode and scan_en held 0, scan ports not timed to a clock
      - as food
      - 20.0 ns, test_mode and scan_en held 1
-   * - rst_n, rst_det_n, clk_sel, enc_tick (in)
+   * - rst_n, rst_det_n, clk_sel (in)
      - none
      - asynchronous
      - asynchronous
      - asynchronous, rst_n and rst_det_n held 1
+   * - enc_tick (in)
+     - enc_tick
+     - clock of the tick toggle, declared at 40 ns
+     - as food
+     - as food
 
-Inputs are timed with an sg13g2_buf_4 as the driver and outputs into 20 fF, so the chip must buffer a larger load near the pin. Every input that switches has a buffer beside its pin inside the block, except the clock inputs and test_mode.
+Inputs are timed with an sg13g2_buf_4 as the driver and outputs into 20 fF, so the chip must buffer a larger load near the pin. Every input that switches has a buffer beside its pin inside the block, except ref_food, ref_bag, clk_det, tck and test_mode.
 
 Test
 ----

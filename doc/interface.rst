@@ -83,9 +83,9 @@ Detector input
 
 A detector line is 512 beats (1,024 pixels) and begins with a beat whose sol flag is high. Beats may come in every clk_det cycle or with gaps of any length. Pixels are packed in pairs of beats into 4-pixel words, so a line holds 256 words and pixel p of a line lies in word p/4 (integer division) at bits 16(p mod 4) + 15 to 16(p mod 4).
 
-A line is complete when its 256th word has been stored. A beat with sol high always starts a new line. If the previous line was not complete it is discarded, LOST_HI or LOST_LO in STATUS is set, and the new line takes its place in the buffer. Words that arrive after the 256th word of a line and before the next sol are dropped, and so are words before the first sol after a reset. Each dropped word also sets LOST. A lone beat that doesn't complete a word (the 513th beat of a line, for example) is dropped without a flag.
+A line is complete when its 256th word has been stored. A beat with sol high always starts a new line. If the previous line was not complete it is discarded, LOST_HI or LOST_LO in STATUS is set, and the new line takes its place in the buffer. Words that arrive after the 256th word of a line and before the next sol are dropped, and so are words before the first sol after a reset. Each dropped word also sets LOST. A lone beat that doesn't complete a word (the 513th beat of a line, for example) is dropped without a flag, and so is a line cut before its first word is complete.
 
-The line buffers hold the last eight lines of each energy. Lines are counted by the block from 0 after rst_n, one count per complete line, and line L is stored in the slot L mod 8. Let W be the count of complete lines of an energy. The next line to arrive is line W and overwrites line W - 8 as soon as its first word is stored. Lines W - 6 to W - 1 are the lines an output line may use.
+The line buffers hold the last eight lines of each energy. Lines are counted by the block from 0 after rst_n, one count per complete line, and line L is stored in the slot L mod 8. Let W be the count of complete lines of an energy. The next line to arrive is line W and overwrites line W - 8 as soon as its first word is stored. Lines W - 5 to W - 1 are the lines an output line may use.
 
 Belt position and line selection
 --------------------------------
@@ -98,28 +98,32 @@ At each tick N is incremented, and the target position of each energy is
 
   q = N - DELAY / 256   (u12.8, modulo 4096 ticks)
 
-where DELAY is DELAY_HI or DELAY_LO. All comparisons below are of the difference modulo 2^20, read as a signed 20-bit number. The pair of lines for the energy is the line A with both A and A + 1 in W - 6 to W - 1, both complete, and
+with N after the tick's increment, where DELAY is DELAY_HI or DELAY_LO. All comparisons below are of the difference modulo 2^20, read as a signed 20-bit number. The pair of lines for the energy is the line A with both A and A + 1 in W - 5 to W - 1, both complete, and
 
   P_A <= q < P_(A+1)
 
 and the line weight is
 
-  w = floor(256 (q - P_A) / (P_(A+1) - P_A)), from 0 to 255.
+  w = floor(256 dA / (dA + dB)), from 0 to 255,
 
-If no line A meets the condition, RANGE_HI or RANGE_LO is set, A = W - 2 and w = 0, and the line is still produced. The selection uses W and the stored positions in the cycle in which the tick is taken. A tick that comes within 64 clk_core cycles of the completion of a line may or may not count that line.
+with dA = q - P_A and dB = P_(A+1) - q, each read as a signed 20-bit number.
 
-The highest useful DELAY depends on how far apart the rows are. With the selection window of six lines, the two rows may be up to three detector lines apart, which leaves one line of margin for encoder jitter and for the phase of the line rate against the ticks.
+If no line A meets the condition, RANGE_HI or RANGE_LO is set, A = W - 2 and w = 0, and the line is still produced. RANGE_HI and RANGE_LO are judged only for a tick that makes a line. The selection uses W and the stored positions in the cycle in which the tick is taken. A tick that comes within 64 clk_core cycles of the completion of a line may or may not count that line.
+
+The highest useful DELAY depends on how far apart the rows are. The window of five lines spans four line intervals. The target moves through one interval for each detector line that arrives, and line W - 1 is the newest complete line, so the two rows may be up to two detector lines apart, which leaves one line of margin for encoder jitter and for the phase of the line rate against the ticks.
 
 Ticks and output lines
 ----------------------
 
-A tick is a rising edge of enc_tick. enc_tick must stay high and low for at least 30 ns each, ticks must be at least 2 us apart, and after rst_n rises enc_tick must be low for at least 50 ns before the first tick counts. Every tick advances the belt position, whether or not a line is produced.
+A tick is a rising edge of enc_tick. enc_tick must stay high and low for at least 30 ns each, ticks must be at least 2 us apart, and after rst_n rises enc_tick must be low for at least 50 ns before the first tick counts. Every tick counts exactly once, also inside a clock switch, and advances the belt position, whether or not a line is produced. A tick is taken at the third rising edge of clk_core after enc_tick rises, or the fourth when the synchronizer's first stage misses the edge. N counts and F clears at that edge, ENABLE is sampled there and DELAY at the next edge.
 
-With ENABLE set in CTRL, each tick starts one output line. If no output line is active, the line starts at once, and its first pair is presented within 100 clk_core cycles of the tick. If a line is active, the tick's selection is made at the tick and the new line is queued, to start after the last pair of the active line has been accepted. If a line is already queued, the new tick produces no line and MISSED_LINE is set. When a queued line starts, its two lines must still be stored for each energy. If the writer has begun a new line in the slot of A or A + 1 in the meantime, OVERRUN_HI or OVERRUN_LO is set and the line is still produced. With ENABLE clear, ticks produce no line. Clearing ENABLE doesn't stop the active line or the queued one.
+With ENABLE set in CTRL, each tick starts one output line. If no output line is active, the line starts at once, and its first pair is presented within 100 clk_core cycles of the tick. Such a line reads LINE_QUEUED, not LINE_ACTIVE, while its selection is made, at most 20 clk_core cycles after the tick is taken. If a line is active, the tick's selection is made at the tick and the new line is queued, to start after the last pair of the active line has been accepted. A queued line presents its first pair within 100 clk_core cycles after the last pair of the active line is accepted. If a line is already queued, the new tick produces no line and MISSED_LINE is set. When a queued line starts, its two lines must still be stored for each energy. If the writer has begun a new line in the slot of A or A + 1 in the meantime, OVERRUN_HI or OVERRUN_LO is set and the line is still produced. With ENABLE clear, ticks produce no line. Clearing ENABLE doesn't stop the active line or the queued one.
 
-An output line is 1,024 pairs, column 0 first, with out_sol on column 0 and out_eol on column 1023. With out_ready held high, the 1,024 pairs come in 1,024 consecutive clk_core cycles. Low out_ready stops the stream, and no pair is lost or repeated. out_valid may stay high while out_ready is low, and out_data holds until the pair moves.
+An output line is 1,024 pairs, column 0 first, with out_sol on column 0 and out_eol on column 1023. With out_ready held high, the 1,024 pairs come in 1,024 consecutive clk_core cycles. Low out_ready stops the stream, and no pair is lost or repeated. out_valid stays high, and out_data, out_sol and out_eol hold, until the pair moves.
 
-Each output line reads the rows it uses while the detector keeps writing. If the writer writes word k of a line into the slot of line A or A + 1 of the active line before the line reader has fetched word k of that line, OVERRUN_HI or OVERRUN_LO is set. At the detector's full rate this happens only while out_ready holds the line back.
+Each output line reads the rows it uses while the detector keeps writing. If the writer writes word k of a line into the slot of line A or A + 1 of the active line before the line reader has fetched word k of that line, OVERRUN_HI or OVERRUN_LO is set. For a word that the line never uses, the flag is free.
+
+With out_ready held high, a line that starts at once ends at most 1,124 clk_core cycles after its tick, 9.77 us in food and 14.05 us in baggage. At the detector's full rate a line arrives every 8.19 us, and line W may have begun at the tick. Lines W + 1 and W + 2 can therefore start within the output line and overwrite lines W - 7 and W - 6, while line W + 3 starts at least 16.38 us after the tick. No line of the window is overwritten during such a line, in either mode. A line that out_ready holds back, or that waits in the queue for up to one more output line, can lose its lines to the writer, and OVERRUN reports it.
 
 Column mapping
 --------------
@@ -130,7 +134,7 @@ For output column x (0 to 1023) and each energy, the source position in pixels i
 
 with START (s14.12), STEP (u1.12) and corr(x) (s3.12, from the column map) of that energy. s(x) is computed exactly, without overflow or wrap, for any register values (27 bits hold every sum). The integer part c = floor(s(x)) is the source column and the phase is ph = s(x) bits 11:8, the top four fraction bits.
 
-The design needs STEP + corr(x+1) - corr(x) in [0, 2) pixels for every x, so that the source position never moves back and advances by less than two pixels per column. Outside that range the output is undefined. The block checks the rule for each energy on every pair of consecutive columns of an output line, and sets MAP_RANGE_HI or MAP_RANGE_LO in STATUS when s(x+1) lies below s(x) or at least two pixels above it. Column 0 has no predecessor, and columns of different lines are not compared. STEP (u1.12) stays below two pixels, so a flat column map (every corr(x) equal) never sets these bits, while a map that is legal at one STEP can break the rule at a larger one.
+The design needs STEP + corr(x+1) - corr(x) in [0, 2) pixels for every x, so that the source position never moves back and advances by less than two pixels per column. Outside that range the output line is undefined, and detector words may be lost while it runs (LOST). The block checks the rule for each energy on every pair of consecutive columns of an output line, and sets MAP_RANGE_HI or MAP_RANGE_LO in STATUS when s(x+1) lies below s(x) or at least two pixels above it. Column 0 has no predecessor, and columns of different lines are not compared. STEP (u1.12) stays below two pixels, so a flat column map (every corr(x) equal) never sets these bits, while a map that is legal at one STEP can break the rule at a larger one.
 
 Interpolation
 -------------
@@ -152,7 +156,7 @@ with C[ph][k] the coefficient (s1.10) of the energy. TAPS is a build parameter o
 Host access
 -----------
 
-The AXI4-Lite slave handles one transaction at a time, and no ready depends on a valid in the same cycle. The write address and the write data are taken independently and may come in either order or together. While no transaction is open, awready and wready are high until their channel has been taken, and arready is high unless half of a write has been taken. The write is done when both halves are in, and its response follows on bvalid, held until bready. A read is taken with arready, and the data follow on rvalid, held until rready. A write and a read presented in the same cycle are both taken and served write first, so a read of the same address returns the written value. Byte lanes with wstrb low are left unchanged, and bits without a field read as zero and ignore writes.
+The AXI4-Lite slave handles one transaction at a time, and no ready depends on a valid in the same cycle. The write address and the write data are taken independently and may come in either order or together. While no transaction is open, awready and wready are high until their channel has been taken, and arready is high unless half of a write has been taken. The write is done when both halves are in, and its response follows on bvalid, held until bready. A read is taken with arready, and the data follow on rvalid, held until rready. A write and a read presented in the same cycle are both taken and served write first, so a read of the same address returns the written value. A read taken in the same cycle as only one half of a write is served first. Byte lanes with wstrb low are left unchanged, and bits without a field read as zero and ignore writes.
 
 An address outside the map below, or a coefficient of a tap k at or above TAPS, answers SLVERR (bresp or rresp 2'b10), writes nothing and reads zero. Any other access answers OKAY. Read-only registers ignore writes and answer OKAY.
 

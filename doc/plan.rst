@@ -99,14 +99,14 @@ The bank bandwidth is set by the two streams that share each bank.
 
 Reads take priority. A write waits in the writer's two-word buffer, and the FIFO can be popped in the cycle a word leaves the buffer, so the writer sustains one word per free bank cycle. The 8-word FIFO covers a clock switch (clk_core stops for at most about 50 ns, three words at the full rate) and the longest run of read cycles on one bank.
 
-An output line lasts 1,024 clk_core cycles, 8.90 us in food and 12.8 us in baggage, and a detector line at the full rate arrives every 8.19 us. At most two new detector lines therefore start during one output line. Line W - 8 is overwritten by line W and line W - 7 by line W + 1, so lines W - 6 to W - 1 survive an output line unless back-pressure stretches it, which the per-word overrun compare reports.
+With out_ready high, an output line ends at most 1,124 clk_core cycles after its tick (100 cycles to the first pair and 1,024 pairs), 9.77 us in food and 14.05 us in baggage, and a detector line at the full rate arrives every 8.19 us. W counts complete lines, and line W has usually begun when the tick is taken, so its first word has already overwritten line W - 8. Line W + 1 overwrites W - 7, and line W + 2 overwrites W - 6 when it starts inside the output line, which happens in baggage whenever the tick comes after about 40% of line W and in food in the last eighth of it. Line W + 3 starts at least two detector lines, 16.38 us, after the tick, beyond the end of either output line. Lines W - 5 to W - 1 therefore survive an output line that starts at once. A line that back-pressure stretches, or that waits in the queue behind an active line, can lose its lines to the writer, and the per-word overrun compare reports it.
 
 Line selection
 --------------
 
-The tracker counts ticks in a 12-bit belt position and advances its fraction by TICK_RATE in every clk_core cycle. The first word of each detector line stamps the line's slot with the belt position of its arrival. At a tick each energy's target position is the tick count less DELAY, and the pair A, A + 1 is the one whose stamps enclose the target, among the complete lines W - 6 to W - 1. The weight is the target's place between the two stamps, computed by an 8-step restoring divider in the cycles after the tick. Because every line carries its own belt position, the selection follows the belt whatever the detector's line rate, and a lost line on one energy doesn't change the pairing of the other.
+The tracker counts ticks in a 12-bit belt position and advances its fraction by TICK_RATE in every clk_core cycle. The first word of each detector line stamps the line's slot with the belt position of its arrival. At a tick each energy's target position is the tick count less DELAY, and the pair A, A + 1 is the one whose stamps enclose the target, among the complete lines W - 5 to W - 1. The weight is the target's place between the two stamps, computed by an 8-step restoring divider in the cycles after the tick. Because every line carries its own belt position, the selection follows the belt whatever the detector's line rate, and a lost line on one energy doesn't change the pairing of the other.
 
-With six legal lines, a target moves through one line of the window for each detector line that arrives, and the highest line must be complete. The rows may therefore be up to three detector lines apart, and one line of the window is left for encoder jitter.
+With five legal lines the window spans four line intervals. A target moves through one interval for each detector line that arrives, and the highest line must be complete, so the rows may be up to two detector lines apart, and one line of the window is left for encoder jitter.
 
 Pipeline
 --------
@@ -166,6 +166,11 @@ Clocks and modes
      - unused
      - unused
      - 40.0 ns
+   * - enc_tick
+     - belt encoder, asynchronous
+     - 40.0 ns declared
+     - 40.0 ns declared
+     - 40.0 ns declared
    * - clk_core
      - output of ``u_mux_test``
      - ref_food
@@ -186,6 +191,8 @@ Clocks and modes
      - from clk_reg
      - from clk_reg
      - from tck
+
+enc_tick clocks one flop, ``tick_toggle``, which toggles at every tick, and the toggle's level reaches the tracker through a two-flop synchronizer on clk_core. clk_core stops for up to 42.4 ns in a switch, longer than a high or low phase of enc_tick may be, so sampling enc_tick itself on clk_core could lose a tick. The toggle's level instead holds for at least the 2 us between ticks. The clock is declared at 40 ns, tighter than any tick, and its only register path is the toggle's own loop. The toggle is cleared by rst_n directly, since enc_tick is low for 50 ns after rst_n rises, and it stays out of scan.
 
 ref_food and ref_bag meet in ``u_mux_ref`` (select clk_sel), and its output and tck in ``u_mux_test`` (select test_mode). Both are NAND-NAND switches of kit cells whose enables are synchronized on each clock's falling edge. An AND-OR or mux2 switch would lose about 30 ps of low phase per stage at the slow corner, and the 4.3 ns phase limit leaves only 48 ps of the 4.348 ns food half period.
 
@@ -307,7 +314,7 @@ Idle is a line gap with every clock running, no detector beats and no output lin
 Scan
 ----
 
-Every flop but those of the two clock switches is a scan flop. Eight chains of balanced length are stitched after global placement, with a lockup latch (sg13g2_dllrq_1) wherever a chain passes from one clock-tree branch to another. The flops are taken band by band, serpentine inside each floorplan band, and the path passes between bands only through the spine, because a scan link across a macro row has only Metal5 and TopMetal1 to cross it on. Each chain ends on a flop with a reset, so that scan_out is known once reset is applied. A synchronizer's first stage must feed its second stage alone, so no chain ends on one and no lockup latch follows one. First stages are found by structure, since synthesis names flops after nets: a flop whose D comes, through buffers and inverters only, from one of the constraints' asynchronous inputs, from a flop of another clock, or from a tie cell (a reset synchronizer). The scan ports are declared in the RTL, and scan_out is tied low until stitching.
+Every flop but those of the two clock switches and the tick toggle is a scan flop. Eight chains of balanced length are stitched after global placement, with a lockup latch (sg13g2_dllrq_1) wherever a chain passes from one clock-tree branch to another. The flops are taken band by band, serpentine inside each floorplan band, and the path passes between bands only through the spine, because a scan link across a macro row has only Metal5 and TopMetal1 to cross it on. Each chain ends on a flop with a reset, so that scan_out is known once reset is applied. A synchronizer's first stage must feed its second stage alone, so no chain ends on one and no lockup latch follows one. First stages are found by structure, since synthesis names flops after nets: a flop whose D comes, through buffers and inverters only, from one of the constraints' asynchronous inputs, from a flop of another clock, or from a tie cell (a reset synchronizer). The scan ports are declared in the RTL, and scan_out is tied low until stitching.
 
 Ports and electrical limits
 ---------------------------
