@@ -207,7 +207,11 @@ for {set round 1} {$round <= 2 && ![clean $current]} {incr round} {
   set_dont_use sg13g2_dlygate4sd3_1
   detailed_placement
   set touched [destroy_changed_wires $signatures]
-  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  # Overflow is allowed here and judged by the detailed router, whose
+  # violations stop the stage. Two hold buffers in shift at the fast corner
+  # left overflow on the fifth session of run r21 (GRT-0116), and the
+  # detailed route then ended clean.
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
   # route
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
