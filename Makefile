@@ -117,6 +117,7 @@ signoff: $(OUT)/final.gds views
 	exit $$status
 
 -include flow/backend.mk
+-include flow/insertion.mk
 include checks/checks.mk
 
 clean:

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] sram_views.tcl]
 
-read_db $out_dir/eco.odb
+read_db $out_dir/insertion.odb
 define_corners slow fast
 read_liberty -corner slow [lindex $slow_libs 0]
 read_liberty -corner fast [lindex $fast_libs 0]
