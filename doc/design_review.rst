@@ -157,7 +157,7 @@ Run r10 read 15.03% idle power against the 15% limit. The change that followed w
 Column-map range flags
 ----------------------
 
-ECO 1 adds MAP_RANGE_HI and MAP_RANGE_LO to STATUS, with the range check in the column mapper and the two sticky bits in the register file. The change was read against the interface, and the patched column mapper and register file were each simulated in a bench of their own. The mapper ran with credit stalls, host map traffic, STEP writes during lines, back-to-back lines and rst_n in mid-line, and every column pair of 3,780 lines was checked against the line's source positions, and against the map and STEP where no host write fell in the line, with no mismatch. The register file was checked with an event in and after both clk_core cycles of a write-1-to-clear, for five strobe patterns. The check module's netlist was proven equal to its RTL in Yosys, and timing was read on the final database of run r19 in food at the slow corner with sign-off's capacitance scale. Neither bench is kept in the project.
+MAP_RANGE_HI and MAP_RANGE_LO in STATUS were designed as ECO 1 on the release 1.1 layout, with the range check in the column mapper and the two sticky bits in the register file. From run r21 on they are synthesized with the block, and the ECO's scripts stay at commit 2663e71. The change was read against the interface, and the patched column mapper and register file were each simulated in a bench of their own. The mapper ran with credit stalls, host map traffic, STEP writes during lines, back-to-back lines and rst_n in mid-line, and every column pair of 3,780 lines was checked against the line's source positions, and against the map and STEP where no host write fell in the line, with no mismatch. The register file was checked with an event in and after both clk_core cycles of a write-1-to-clear, for five strobe patterns. The check module's netlist was proven equal to its RTL in Yosys, and timing was read on the final database of run r19 in food at the slow corner with sign-off's capacitance scale. Neither bench is kept in the project.
 
 .. list-table::
    :header-rows: 1
@@ -171,12 +171,12 @@ ECO 1 adds MAP_RANGE_HI and MAP_RANGE_LO to STATUS, with the range check in the 
      - The ECO session does not take the delivered change. It is given a netlist of map_range_check alone, whose clock and reset ports are clk and reset_n, while it maps only clk_map, clk_core and reset_core_n, so its insert stage stops with FLW-0108 (input clk has no source) on the final database of run r19. Past that, map_range_hi and map_range_lo would have no destination, because only status_read_data is ORed into axi_rdata. The register file's part (the two STATUS flops, map_range_write_seen, the lane 1 clear and the read of bits 11:10) is in no ECO netlist.
      - serious
      - The ECO netlist must carry the whole change with the port names that the session maps, or the session must map the module's own ports and take the register file's part from a netlist of its own. Equivalence of the ECO layout with the patched RTL then shows that nothing is missing.
-     - ``make $(BUILD)/eco1/final.odb`` and signoff equiv on the ECO layout, not yet covered
+     - No longer applies to the layout: run r21 synthesizes the whole change with the block, and signoff rtl compares that layout with the RTL
    * - DR-26
      - The lane 1 clear reads write_pending, which is the register map_write. Its output net starts the block's worst setup path, map_write to u_regs.sticky[5] at +0.049 ns in food at the slow corner, and the ECO's repair rounds hold the start cells on that path. On the final database of run r19 with the 1.12 capacitance scale, 5.6 fF more at the flop's output leaves +0.012 ns, 11.2 fF gives -0.025 ns and 22.4 fF gives -0.098 ns. The limit of about 7 fF is one gate input with some 25 um of wire, against 72 um of wire on the net now.
      - moderate
      - The new clear takes write_pending from the branch behind place11794, which has +3.53 ns, or from a copy of the register, and never from the flop's own output net. The path to sticky[5] is read again on the ECO layout.
-     - signoff slack (setup, food, slow corner) on the ECO layout, not yet run
+     - signoff slack (setup, food, slow corner) on run r21's layout, which synthesizes the change: the worst path there is out_ready to u_output.storage[13][13] at +0.025 ns, so the map_write path has at least that
    * - DR-27
      - The interface (section Column mapping) says that only the corr differences of the column map set MAP_RANGE_HI and MAP_RANGE_LO, but the bits depend on STEP as well. With corr(1) - corr(0) = 0x999 (0.6 pixels) and every other difference zero, STEP 1.0 gives advances of 1.6 and 1.0 pixels and leaves MAP_RANGE_HI clear, while STEP 1.5 gives 2.1 pixels at column 1 and sets it. A model built from that sentence would leave STEP out of the check.
      - minor

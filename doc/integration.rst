@@ -1,12 +1,12 @@
 Ranomafana-DERS integration
 ===========================
 
-``ranomafana_ders`` is delivered as one hard block in IHP SG13G2. It measures 1850.40 x 1428.84 um with its origin at the lower-left corner, holds nine RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, and uses Metal1 to TopMetal1. TopMetal2 is left to the chip. This document gives what the chip must provide to the block and what it may assume of it. Port behaviour is specified in the Ranomafana-DERS interface document. Figures of the layout are those of run r13, the routed run of commit e047f8c, unless they name another. Release 1.1 (run r20, commit 1c96093), the signed-off release, has the layout of the closure run r19, with the same floorplan, pins and supply straps, and its own clock tree and routing. Release 1.0 (run r15, commit c9f7cdb) is kept as history.
+``ranomafana_ders`` is delivered as one hard block in IHP SG13G2. It measures 1850.40 x 1428.84 um with its origin at the lower-left corner, holds nine RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, and uses Metal1 to TopMetal1. TopMetal2 is left to the chip. This document gives what the chip must provide to the block and what it may assume of it. Port behaviour is specified in the Ranomafana-DERS interface document. Figures of the layout are those of run r13, the routed run of commit e047f8c, unless they name another. The block as it stands (run r21, commit f12b45e) is signed off and has the same floorplan, pins and supply straps, with its own placement, clock tree and routing. Release 1.1 (run r20, commit 1c96093) is the last release, and release 1.0 (run r15, commit c9f7cdb) is kept as history.
 
 Pins
 ----
 
-Every signal pin lies on the die edge, 0.72 um deep and 0.20 um wide, on Metal2 along the south edge and on Metal3 along the west and east edges. The north edge has no pins. South pins lie on Metal2 tracks at multiples of 0.48 um and at least 0.96 um apart, west and east pins on Metal3 tracks at multiples of 0.42 um and at least 0.84 um apart. The bits of a bus are not in order along the edge, so the abstract LEF gives the position of each bit. Positions below are pin centres in um, x along the south edge and y along the west and east edges, from the abstract LEF of run r13.
+Every signal pin lies on the die edge, 0.72 um deep and 0.20 um wide, on Metal2 along the south edge and on Metal3 along the west and east edges. The north edge has no pins. South pins lie on Metal2 tracks at multiples of 0.48 um and at least 0.96 um apart, west and east pins on Metal3 tracks at multiples of 0.42 um and at least 0.84 um apart. The bits of a bus are not in order along the edge, so the abstract LEF gives the position of each bit. Positions below are pin centres in um, x along the south edge and y along the west and east edges, from the final database of run r21, where every pin lies where the abstract LEF of run r13 put it.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +274,7 @@ Test
 
 In operation test_mode and scan_en are held low and tck static. scan_in is read only while scan_en is high, and scan_out[i] follows the last flop of chain i in every mode.
 
-Every flop except the eight of the two clock switches is a scan flop, 6,752 in all, stitched into eight chains from scan_in[i] to scan_out[i]. A lockup latch (sg13g2_dllrq_1, transparent while the launching clock is low) sits wherever a chain passes from one clock-tree branch to another, and it adds no shift cycle. No chain is inverted. The figures below come from the final layout of run r13, where the scan-flush check shifts a pattern through every chain and finds it after exactly the chain's length.
+Every flop except the eight of the two clock switches and the tick toggle is a scan flop, 6,822 in all, stitched into eight chains from scan_in[i] to scan_out[i]. A lockup latch (sg13g2_dllrq_1, transparent while the launching clock is low) sits wherever a chain passes from one clock-tree branch to another, and it adds no shift cycle. No chain is inverted. The figures below come from the final layout of run r21, where the scan-flush check shifts a pattern through every chain and finds it after exactly the chain's length.
 
 .. list-table::
    :header-rows: 1
@@ -283,31 +283,31 @@ Every flop except the eight of the two clock switches is a scan flop, 6,752 in a
      - flops
      - lockup latches
    * - 0
-     - 844
+     - 853
      - 4
    * - 1
-     - 844
+     - 853
      - 1
    * - 2
-     - 844
-     - 6
+     - 853
+     - 5
    * - 3
-     - 844
-     - 3
-   * - 4
-     - 844
-     - 2
-   * - 5
-     - 844
+     - 853
      - 4
+   * - 4
+     - 853
+     - 3
+   * - 5
+     - 853
+     - 2
    * - 6
-     - 844
+     - 852
      - 2
    * - 7
-     - 844
-     - 2
+     - 852
+     - 5
 
-To shift, the tester holds rst_n and rst_det_n low and, while they are low, raises test_mode and scan_en. The reference selected by clk_sel must run while rst_n is low, because the test switch releases the functional clock only on that clock's falling edge. The tester then raises both resets and holds them high for the whole shift, because test_mode bypasses the reset synchronizers and a reset pulse would clear the chains. In shift tck clocks every register, through clk_core, clk_reg (scan_en holds every clock gate open) and the detector write side. The scan-flush check leaves 16 tck cycles after rst_n rises before the first shift cycle, and a shorter lead-in was not checked. Each chain then fills in 844 tck cycles, with scan_in, scan_en and test_mode arriving and scan_out read within the shift budgets above.
+To shift, the tester holds rst_n and rst_det_n low and, while they are low, raises test_mode and scan_en. The reference selected by clk_sel must run while rst_n is low, because the test switch releases the functional clock only on that clock's falling edge. The tester then raises both resets and holds them high for the whole shift, because test_mode bypasses the reset synchronizers and a reset pulse would clear the chains. In shift tck clocks every register, through clk_core, clk_reg (scan_en holds every clock gate open) and the detector write side. The scan-flush check leaves 16 tck cycles after rst_n rises before the first shift cycle, and a shorter lead-in was not checked. Each chain then fills in 853 tck cycles at most, with scan_in, scan_en and test_mode arriving and scan_out read within the shift budgets above.
 
 Capture with test_mode high and scan_en low is not a signed-off mode. No constraints cover it, and no test patterns or fault coverage are given.
 
@@ -341,9 +341,9 @@ Each SDC is written by ``write_sdc``, so it sources nothing. Sign-off times one 
 
 Ports held by case analysis (test_mode and scan_en, and tck or the resets) are written without a reference pin, since their values never change. In shift, test_mode selects the clock of the test mux ahead of the tck reference register, and a fresh timing session that read its delay with the reference pin did not finish within 180 s, against 25 s without it.
 
-``make views-check`` reads the set back in fresh OpenROAD sessions, one corner a session, and compares the worst port slacks with those of the final database within 0.001 ns. It also loads the LEF and the Liberty models as a top would, in a wrapper netlist, at all three corners. On the layout of release 1.1 (run r20) the check passed with every slack pair equal to 0.1 ps and the block loaded as a top at every corner.
+``make views-check`` reads the set back in fresh OpenROAD sessions, one corner a session, and compares the worst port slacks with those of the final database within 0.001 ns. It also loads the LEF and the Liberty models as a top would, in a wrapper netlist, at all three corners. On the layout of run r21 the check passed with every slack pair equal to 0.1 ps and the block loaded as a top at every corner.
 
-.. list-table:: Port slacks read back, run r20 final database (ns)
+.. list-table:: Port slacks read back, run r21 final database (ns)
    :header-rows: 1
 
    * - mode
@@ -354,38 +354,38 @@ Ports held by case analysis (test_mode and scan_en, and tck or the resets) are w
      - outputs, views
    * - food
      - slow, setup
-     - 0.4371
-     - 0.4371
-     - 1.4593
-     - 1.4593
+     - 0.2669
+     - 0.2669
+     - 0.8605
+     - 0.8605
    * - food
      - fast, hold
-     - 0.1272
-     - 0.1272
-     - 0.8959
-     - 0.8959
+     - 0.1265
+     - 0.1265
+     - 0.7500
+     - 0.7500
    * - baggage
      - slow, setup
-     - 2.6274
-     - 2.6274
-     - 3.6496
-     - 3.6496
+     - 2.4572
+     - 2.4572
+     - 3.8709
+     - 3.8709
    * - baggage
      - fast, hold
-     - 0.1272
-     - 0.1272
-     - 0.8959
-     - 0.8959
+     - 0.1265
+     - 0.1265
+     - 0.7500
+     - 0.7500
    * - shift
      - slow, setup
-     - 7.1986
-     - 7.1986
-     - 12.3197
-     - 12.3197
+     - 7.4520
+     - 7.4520
+     - 11.4866
+     - 11.4866
    * - shift
      - fast, hold
+     - 0.1253
      - 0.1254
-     - 0.1254
-     - 0.0903
-     - 0.0903
+     - 0.1180
+     - 0.1180
 

@@ -232,7 +232,7 @@ The clk_core insertion delay from the block pin to the flop and SRAM clock pins 
 
 Below each root gate, and below the free branch, the registers are cut into pieces no wider than 300 um inside each floorplan band, and each piece gets its own buffer and tree. One tree over the die hung registers at one edge on branches from the other, 1,400 um long. Each root gate drives a buf_2 first, because an slgcp_1 into a large buffer rises more slowly than it falls and takes that difference from the high phase. A register tree whose latest sink, measured through any write-enable gate below it, lies more than 0.15 ns under an aim of 2.45 ns gets buf_2 buffers at its root. Balancing by the mean latency, as in run r10, put the far sinks of wide trees at the insertion limit.
 
-The tree keeps the clock's high phase by its choice of cells. At the slow corner a buf_4 rises 21 to 32 ps slower than it falls and an slgcp_1 21 to 45 ps slower, more under load, while a buf_8 or buf_16 rises about 6 ps faster and a buf_2 at a buffer's input load rises as fast as it falls. In run r10 a sink behind six buf_4 balance buffers and a write-enable gate had a high phase of 4.18 ns, and with buf_8 balance buffers a sink behind ten of them lost 0.1 ns of low phase instead. The tree and its repeaters therefore use buf_8 and buf_16, the balance buffers are buf_2, each root gate drives a buf_2, and each write-enable gate drives at least one buf_8 leaf buffer, since a gate that drives eight flops itself rises about 40 ps slower than it falls. The phase is measured at every clk_core sink in netlist simulation. The clk_reg sinks are measured too and reported, since their high phase is one clk_core high phase through the divider gate, but the limit is the specification's for clk_core. Every register and SRAM clock pin is held to 150 ps of slew at the typical corner. The ECO builds the tree to 130 ps there, since sign-off's extraction reads clock slews about 6% above the flow's, and enforces it by upsizing tree buffers, and where a buf_16 still gives a slow pin, by a buf_8 at the centre of its slow pins.
+The tree keeps the clock's high phase by its choice of cells. At the slow corner a buf_4 rises 21 to 32 ps slower than it falls and an slgcp_1 21 to 45 ps slower, more under load, while a buf_8 or buf_16 rises about 6 ps faster and a buf_2 at a buffer's input load rises as fast as it falls. In run r10 a sink behind six buf_4 balance buffers and a write-enable gate had a high phase of 4.18 ns, and with buf_8 balance buffers a sink behind ten of them lost 0.1 ns of low phase instead. The tree and its repeaters therefore use buf_8 and buf_16, the balance buffers are buf_2, each root gate drives a buf_2, and each write-enable gate drives at least one buf_8 leaf buffer, since a gate that drives eight flops itself rises about 40 ps slower than it falls. The phase is measured at every clk_core sink in netlist simulation. The clk_reg sinks are measured too and reported, since their high phase is one clk_core high phase through the divider gate, but the limit is the specification's for clk_core. Every register and SRAM clock pin is held to 150 ps of slew at the typical corner. The ECO builds the tree to 130 ps there, since sign-off's extraction reads clock slews about 6% above the flow's, and enforces it by upsizing tree buffers, and where a buf_16 still gives a slow pin, by a buf_8 at the centre of its slow pins. After the ECO, a stage of its own times every clk_core sink at the slow corner as the insertion check does, and for each sink later than 2.65 ns upsizes the buffer with the slowest edge on its clock path, where that edge is over 0.15 ns. In run r21 a buf_8 at the end of a long wire (0.317 pF, a 0.243 ns edge) had left three sinks at 2.815 ns.
 
 SRAM input hold
 ---------------

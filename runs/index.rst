@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off command. Timing is at the slow corner in food mode unless the row says otherwise, and before the clock tree it uses ideal clocks and placement parasitics. Records of the runs that decided something are beside this file, and signoff.csv holds the main figures of the last whole sign-off run, written by ``signoff run --record`` (run r19).
+Each row is one run of the flow or of the sign-off command. Timing is at the slow corner in food mode unless the row says otherwise, and before the clock tree it uses ideal clocks and placement parasitics. Records of the runs that decided something are beside this file, and signoff.csv holds the main figures of the last whole sign-off run, written by ``signoff run --record`` (run r21).
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +222,21 @@ Each row is one run of the flow or of the sign-off command. Timing is at the slo
      - 0 router violations, DRC and LVS pass; antenna-strict 0 gate polygons over 200
      - 797,583 cell area in the final database (sign-off figure); final.odb the same bytes as r19's
      - r20_release.rst, r20_idle_power.rst, r20_clock_switch.rst
+   * - r21a, make views in /work/main from an empty build folder: the five-line window, the tick toggle and the range flags; the ECO pass with the flow of 05a70ac stopped in its fifth session (GRT-0116), and the stage was run again with the flow of 1170a51
+     - GDS, views, signoff run --record, own checks
+     - +0.104 (sign-off, food slow, out_ready to u_output.storage[13][13]; baggage +2.294, shift +7.152)
+     - 0
+     - +0.065 (every mode, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass; clock-report fails (2.815 ns insertion, 0.676 ns skew)
+     - 808,996 cell area in the final database (sign-off figure)
+     - r21_window_tick.rst
+   * - r21, r21a's ECO database through the stage for late clock branches (f12b45e), finish, GDS and views
+     - GDS, views, signoff run --record, own checks, make signoff
+     - +0.025 (sign-off, food slow, the same path; baggage +2.215, shift +7.152)
+     - 0
+     - +0.066 (every mode, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass; antenna-strict 0 gate polygons over 200
+     - 809,061 cell area in the final database (sign-off figure)
+     - r21_window_tick.rst, r21_idle_power.rst, r21_clock_switch.rst
