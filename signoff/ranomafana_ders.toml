@@ -11,9 +11,11 @@ odb = "$build/ranomafana_ders/final.odb"
 gds = "$build/ranomafana_ders/final.gds"
 
 # planted faults of the own checks
-# The clock-report and mux-phases faults are planted in the clock tree database, which needs no
-# parasitics and so takes less time than the final layout. The placement stamps hold the absolute path of
-# the constraints, so make would rebuild placed.odb in a copy, and -o keeps the damaged one.
+# The clock-report fault is planted in the clock tree database, which needs no parasitics and so takes
+# less time than the final layout. The mux-phases fault is planted in the final database, because on the
+# clock tree database of run r21 the check fails without it (4.300 ns at six sinks, which the ECO raises).
+# The placement stamps hold the absolute path of the constraints, so make would rebuild placed.odb in a
+# copy, and -o keeps the damaged one.
 
 [[fault]]
 name = "divider_reset_removed"
@@ -68,10 +70,10 @@ release = true
 
 [[fault]]
 name = "trunk_buffer_weak"
-build = "ODB=$build/ranomafana_ders/cts.odb openroad -no_init -no_splash -threads 4 -exit tests/faults/trunk_buffer_weak.tcl"
-command = "make mux-phases BUILD=$build SDF_STAGE=cts"
+build = "ODB=$build/ranomafana_ders/final.odb openroad -no_init -no_splash -threads 4 -exit tests/faults/trunk_buffer_weak.tcl"
+command = "make mux-phases BUILD=$build SDF_STAGE=final"
 says = "CHECK mux-phases FAIL"
-needs = ["$build/ranomafana_ders/cts.odb"]
+needs = ["$build/ranomafana_ders/final.odb", "$build/ranomafana_ders/final_slow.spef", "$build/ranomafana_ders/final_fast.spef"]
 release = true
 
 [[fault]]
