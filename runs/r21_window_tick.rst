@@ -165,4 +165,11 @@ Before and after
 Unchecked and open
 ------------------
 
-The stamp fix has no test. The rst_n clear of the tick toggle is listed as a crossing of scheme other, which the sign-off command takes on its reason and does not verify. A line that waits in the queue behind an active line can still lose its lines to the writer at the full rate, which OVERRUN reports (interface, section Ticks and output lines). In RTL simulation the baggage-to-food stops are 19 to 28 ns long, shorter than a 30 ns phase, so that direction checks only a tick that rises inside the stop. The release faults were not planted in this run (``--release`` was not run).
+The stamp fix has no test. The rst_n clear of the tick toggle is listed as a crossing of scheme other, which the sign-off command takes on its reason and does not verify. A line that waits in the queue behind an active line can still lose its lines to the writer at the full rate, which OVERRUN reports (interface, section Ticks and output lines). In RTL simulation the baggage-to-food stops are 19 to 28 ns long, shorter than a 30 ns phase, so that direction checks only a tick that rises inside the stop. The first ``signoff run --release`` on the final layout (19:46 to 20:14) failed its faults check on one item, ``error trunk_buffer_weak: the command fails without the fault``: the mux-phases fault was planted in the clock tree database, where this layout's check fails without it (``shortest_phase_ns 4.3000``, six sinks, which the ECO raises to 4.319 ns). The fault is now planted in the final database (commit 6a0de7d), and the second release run (20:16 to 20:47) passed:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  faults       23 of 23 items passed, 1118 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ranomafana_ders: 31 passed; not applicable: frozen, rebuilt, levels

@@ -17,6 +17,7 @@ No release has been cut from it: release 1.1 (commit 1c96093, run r20, doc/relea
 ```
 signoff run ... --record (r21):   SIGNOFF PASS ranomafana_ders: 30 passed; not applicable: frozen, rebuilt, levels, record
 make signoff (r21):               SIGNOFF PASS ranomafana_ders: 31 passed; not applicable: frozen, rebuilt, levels
+signoff run ... --release (r21):  SIGNOFF PASS ranomafana_ders: 31 passed; not applicable: frozen, rebuilt, levels
 ```
 
 | target | limit | r21 | where |
@@ -41,7 +42,7 @@ make signoff (r21):               SIGNOFF PASS ranomafana_ders: 31 passed; not a
 | reset | no control output unknown after reset | 0 of 678 samples unknown | `make reset-xcheck` |
 | coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
 | mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | signoff mutants |
-| planted faults | each caught | 19 of 19 (the 4 release faults were not planted in r21) | signoff faults |
+| planted faults | each caught | 23 of 23 in the --release run, the 4 release faults among them | signoff faults |
 | routing, antennas, DRC, LVS | clean | pass | signoff |
 | antennas, stricter reading | ratio at most 200, up to 220 taken as standing | 0 gate polygons over 200 | `make antenna-strict` |
 | hand-off views | read back with the database's port slacks | 12 slack pairs equal, block loaded as a top at three corners | `make views-check` |
